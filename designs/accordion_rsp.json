@@ -15,6 +15,7 @@
     "rtl/error_counters.v",
     "rtl/flit_assembly.v",
     "rtl/frame_packer.v",
+    "rtl/lane_landing.v",
     "rtl/frame_scheduler.v",
     "rtl/ingest.v",
     "rtl/ingest_pipeline.v",

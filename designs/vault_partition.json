@@ -33,6 +33,7 @@
       "rtl/credit_counter.v",
       "rtl/error_counters.v",
       "rtl/frame_packer.v",
+      "rtl/lane_landing.v",
       "rtl/frame_scheduler.v",
       "rtl/length_queue.v",
       "rtl/request_crossing.v",

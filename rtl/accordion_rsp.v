@@ -85,6 +85,7 @@ module accordion_rsp (
   wire core_rst_n;
   wire packer_rst_n;
   wire [7:0] port_rst_n;
+  wire [2:0] landing_rst_n;
   wire [7:0] partition_rst_n;
 
   reset_sync u_main_reset_sync (
@@ -94,14 +95,15 @@ module accordion_rsp (
     .rst_n_out (main_rst_n)
   );
 
-  // Give the register block, the packer block and each vault port its own
-  // last stage, so that no single flop fans out across the die
+  // Give the register block, the packer block, each landing stage and each
+  // vault port its own last stage, so that no single flop fans out across
+  // the die
   reset_pipeline #(
-    .COPIES (10)
+    .COPIES (13)
   ) u_core_reset (
     .clk       (clk),
     .rst_n_in  (main_rst_n),
-    .rst_n_out ({port_rst_n, packer_rst_n, core_rst_n})
+    .rst_n_out ({landing_rst_n, port_rst_n, packer_rst_n, core_rst_n})
   );
 
   // Synchronise the APB reset
@@ -602,13 +604,52 @@ module accordion_rsp (
   // Merge the partitions' lanes and seal the tails
   wire [511:0] merged_flits;
 
+  // Land each column's packet buses in hop registers below the column, and
+  // merge the column's lanes there: column 1 holds vaults 0 and 3, column 2
+  // vaults 1, 4 and 6, column 3 vaults 2, 5 and 7
+  wire [1535:0] column_flits;
+
+  lane_landing #(
+    .VAULTS (2)
+  ) u_landing_column1 (
+    .clk          (clk),
+    .rst_n        (landing_rst_n[0]),
+    .scan_en      (scan_en),
+    .lane_grant   ({lane_grant[15:12], lane_grant[3:0]}),
+    .pkt_flit     ({pkt_flit[2047:1536], pkt_flit[511:0]}),
+    .pkt_valid    ({pkt_valid[15:12], pkt_valid[3:0]}),
+    .column_flits (column_flits[511:0])
+  );
+
+  lane_landing #(
+    .VAULTS (3)
+  ) u_landing_column2 (
+    .clk          (clk),
+    .rst_n        (landing_rst_n[1]),
+    .scan_en      (scan_en),
+    .lane_grant   ({lane_grant[27:24], lane_grant[19:16], lane_grant[7:4]}),
+    .pkt_flit     ({pkt_flit[3583:3072], pkt_flit[2559:2048], pkt_flit[1023:512]}),
+    .pkt_valid    ({pkt_valid[27:24], pkt_valid[19:16], pkt_valid[7:4]}),
+    .column_flits (column_flits[1023:512])
+  );
+
+  lane_landing #(
+    .VAULTS (3)
+  ) u_landing_column3 (
+    .clk          (clk),
+    .rst_n        (landing_rst_n[2]),
+    .scan_en      (scan_en),
+    .lane_grant   ({lane_grant[31:28], lane_grant[23:20], lane_grant[11:8]}),
+    .pkt_flit     ({pkt_flit[4095:3584], pkt_flit[3071:2560], pkt_flit[1535:1024]}),
+    .pkt_valid    ({pkt_valid[31:28], pkt_valid[23:20], pkt_valid[11:8]}),
+    .column_flits (column_flits[1535:1024])
+  );
+
   frame_packer u_frame_packer (
     .clk          (clk),
     .rst_n        (packer_rst_n),
-    .scan_en      (scan_en),
+    .column_flits (column_flits),
     .lane_grant   (lane_grant),
-    .pkt_flit     (pkt_flit),
-    .pkt_valid    (pkt_valid),
     .pkt_tail     (pkt_tail),
     .merged_flits (merged_flits)
   );

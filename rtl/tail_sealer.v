@@ -13,6 +13,21 @@ module tail_sealer (
   output reg  [3:0]   frame_valid
 );
 
+  // Wait one cycle for the FLITs' landing stage, so that the tails are
+  // numbered two cycles before the frame port register as before
+  reg [3:0] valid_landed;
+  reg [3:0] tail_landed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_landed <= 4'd0;
+      tail_landed <= 4'd0;
+    end else begin
+      valid_landed <= lane_valid;
+      tail_landed <= lane_tail;
+    end
+  end
+
   // Advance a reflected CRC-32 state over 32 zero bits
   function [31:0] crc_advance;
     input [31:0] state;
@@ -26,7 +41,7 @@ module tail_sealer (
 
   // Hand out sequence numbers and return tokens, lower lane first
   reg  [15:0] sequence_number;
-  wire [1:0]  tail_count = {1'b0, lane_tail[0]} + {1'b0, lane_tail[1]} + {1'b0, lane_tail[2]} + {1'b0, lane_tail[3]};
+  wire [1:0]  tail_count = {1'b0, tail_landed[0]} + {1'b0, tail_landed[1]} + {1'b0, tail_landed[2]} + {1'b0, tail_landed[3]};
 
   // Compare the pool with one and two full tails, so that the pool's update
   // takes one subtraction of a constant and one addition
@@ -54,7 +69,7 @@ module tail_sealer (
 
   always @(*) begin
     for (n = 0; n < 4; n = n + 1) begin
-      tail_first[n] = (lane_tail & ((4'd1 << n) - 4'd1)) == 4'd0;
+      tail_first[n] = (tail_landed & ((4'd1 << n) - 4'd1)) == 4'd0;
       tail_word[n] = tail_first[n] ? {first_tokens, sequence_number} : {second_tokens, sequence_number + 16'd1};
     end
   end
@@ -84,8 +99,8 @@ module tail_sealer (
       valid_merge <= 4'd0;
       tail_merge <= 4'd0;
     end else begin
-      valid_numbered <= lane_valid;
-      tail_numbered <= lane_tail;
+      valid_numbered <= valid_landed;
+      tail_numbered <= tail_landed;
       valid_merge <= valid_numbered;
       tail_merge <= tail_numbered;
     end
