@@ -4,3 +4,8 @@
 proc hold_net_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# Price cell area against clock period in setup repair (a setting of the tool's own)
+proc price_area {ratio} {
+  set_opt_config -area_per_period $ratio
+}
