@@ -167,31 +167,16 @@ foreach group $groups next [concat [lrange $groups 1 end] {{}}] {
 }
 puts "place: $registered_ports ports registered beside their pins"
 
-# Keep the hop registers at the band's west end
+# Keep the scheduler and sealer at the band's west end
 #
-# A partition's packet outputs are registered at the top (hop registers) a full cycle before
-# the frame port registers, and the merge and the sealer lie between the two. The hop
-# registers therefore belong beside the packer, with the long wire from the partition before
-# them, but the placer sees only wire length and leaves them halfway, or at the corner of a
-# large box that is nearest the partitions. They are held in a box beside the frame pins'
-# strip region, with the registers of the scheduler, packer, sealer and credit counter, whose
-# logic then follows them to the band's west end. Left free, the scheduler spreads along the
-# band toward the eight lane-mask pins, 300 um apart.
+# The scheduler sends its lane grants to every partition and landing, and the sealer's
+# sequence and token loop closes in one cycle. Their registers are held in a small box beside
+# the frame pins' strip region, and their logic follows. Left free, the scheduler spreads along
+# the band toward the eight lane-mask pins, 300 um apart. In a box as tall as the frame pins'
+# region (193 um) the token loop's registers stood 200 um apart and missed by 58 ps. The merge
+# register is left free, so that each bit settles between its column buses and its frame port
+# register.
 set hop_cells {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || ![string match pkt_* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && $net ne ""} {
-      lappend hop_cells {*}[input_cells $net 2]
-    }
-  }
-}
 foreach inst [$block getInsts] {
   if {[is_flop $inst] && [scan_excluded [$inst getName] $packer_modules]} {
     lappend hop_cells $inst
@@ -199,8 +184,11 @@ foreach inst [$block getInsts] {
 }
 set hop_cells [lsort -unique $hop_cells]
 
-# The box stands east of the strip, as tall as the frame pins' region
-lassign [dict get $group_edges frame] box_south box_north
+# The box stands east of the strip, centred on the frame pins' region
+lassign [dict get $group_edges frame] frame_south frame_north
+set box_middle [expr {($frame_south + $frame_north) / 2}]
+set box_south [expr {$box_middle - int($packer_height * $dbu / 2)}]
+set box_north [expr {$box_middle + int($packer_height * $dbu / 2)}]
 set box_east [expr {$strip_east + int($packer_width * $dbu)}]
 set region [odb::dbRegion_create $block packer]
 odb::dbBox_create $region $strip_east $box_south $box_east $box_north
@@ -241,28 +229,33 @@ puts "place: $held_gates clock gates held with their port and hop registers"
 # Land the partitions' south-edge buses below their columns
 #
 # Every net on a partition's south edge runs straight down on M7, over the partitions below
-# it, to a buffer just under the column's lowest partition, in the band or the south-west
-# site. That stretch is at most 366 um of M7 and keeps no other buffer, so repair strings
-# none of these 4,300 nets through the channels, whose tracks the vault buses need. The
-# partitions of a column land in separate rows, four rows each, and a net lands below its
-# own pin. From there on, repair buffers the nets along the band to the packer. Columns 2
-# and 3 land land_offset lower, so that their wires leave the corner of u_vault6 free for the
-# vault 6 and 7 buses, and column 3's wires run west under column 2's landing rows rather than
-# through them.
+# it, to the band or the south-west site under the column. A packet FLIT bit lands in its hop
+# register, which the column's landing region holds just under the column together with the
+# column's clock gates and grant registers. Every other net (starts, lengths, events and lane
+# masks) lands in a buffer under its own pin, the partitions of a column in separate rows, four
+# rows each. The drops keep no other buffer, so repair strings none of them through the
+# channels, whose tracks the vault buses need. Columns 2 and 3 land land_offset lower, so that
+# their merged buses leave the corner of u_vault6 free for the vault 6 and 7 buses, and column
+# 3's bus runs west under column 2's landing region rather than through it.
 set land_offset {2 20.0 3 60.0}
+set landing_depth 16.0
 set land_cell [get_lib_cells BUFx6f_ASAP7_75t_L]
 set land_width [expr {[[$db findMaster BUFx6f_ASAP7_75t_L] getWidth] / double($dbu)}]
 set row_height 0.27
 set site_width 0.054
 set column_bottom [dict create]
+set column_west [dict create]
+set column_east [dict create]
 set column_rank [dict create]
 dict for {name position} $partition_grid {
   lassign $position column row
-  set y [lindex [[$block findInst $name] getLocation] 1]
+  set box [[$block findInst $name] getBBox]
   dict lappend column_rank $column [list $row $name]
-  if {![dict exists $column_bottom $column] || $y < [dict get $column_bottom $column]} {
-    dict set column_bottom $column $y
+  if {![dict exists $column_bottom $column] || [$box yMin] < [dict get $column_bottom $column]} {
+    dict set column_bottom $column [$box yMin]
   }
+  dict set column_west $column [$box xMin]
+  dict set column_east $column [$box xMax]
 }
 
 proc row_orient {x y} {
@@ -275,16 +268,36 @@ proc row_orient {x y} {
   error "place: no row at $x $y for a landing buffer"
 }
 
+# Return the hop registers of a landing stage that a net drives, or nothing if it drives
+# anything else
+proc hop_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_flop $inst] || ![regexp {^u_landing_column[0-9]+\.} [$inst getName]]} {
+      return {}
+    }
+    lappend registers $inst
+  }
+  return $registers
+}
+
 set landed 0
+set hop_landed 0
 set drop_nets {}
 set band_nets {}
+set landing_cells [dict create]
 dict for {column members} $column_rank {
   set rank 0
+  set offset [expr {[dict exists $land_offset $column] ? [dict get $land_offset $column] : 0.0}]
+  set top_row [expr {int(floor(([dict get $column_bottom $column] / double($dbu) - $partition_halo \
+    - $offset - $core_margin) / $row_height)) - 1}]
   foreach member [lsort -integer -decreasing -index 0 $members] {
     set inst [$block findInst [lindex $member 1]]
-    set offset [expr {[dict exists $land_offset $column] ? [dict get $land_offset $column] : 0.0}]
-    set first_row [expr {int(floor(([dict get $column_bottom $column] / double($dbu) - $partition_halo \
-      - $offset - $core_margin) / $row_height)) - 1 - 4 * $rank}]
+    set first_row [expr {$top_row - 4 * $rank}]
     set slot 0
     foreach iterm [lsort -command {apply {{a b} {
       expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
@@ -293,6 +306,15 @@ dict for {column members} $column_rank {
       set net [$iterm getNet]
       if {![regexp {^(pkt_|event_)} $pin] || $net eq "NULL" || $net eq ""} {
         continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set registers [hop_registers $net]
+        if {[llength $registers] > 0} {
+          dict lappend landing_cells $column {*}$registers
+          lappend drop_nets [sta::db_net_to_sta $net]
+          incr hop_landed
+          continue
+        }
       }
       set y [expr {$core_margin + $row_height * ($first_row - $slot % 4)}]
       set x [expr {$core_margin + $site_width * \
@@ -323,19 +345,48 @@ dict for {column members} $column_rank {
     }
     incr rank
   }
+
+  # Hold the column's hop registers, clock gates and grant registers below its landing rows
+  set region_north [expr {round(($core_margin + $row_height * ($top_row - 4 * [llength $members] + 1)) * $dbu)}]
+  set region_south [expr {$region_north - round($landing_depth * $dbu)}]
+  set region [odb::dbRegion_create $block landing_column$column]
+  odb::dbBox_create $region [dict get $column_west $column] $region_south [dict get $column_east $column] $region_north
+  $region setRegionType INCLUSIVE
+  set cluster [odb::dbGroup_create $region landing_column$column]
+  set landing_members {}
+  if {[dict exists $landing_cells $column]} {
+    set landing_members [dict get $landing_cells $column]
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp "^u_landing_column$column\\." [$inst getName]] && ([is_flop $inst] || [string match ICG* $master])} {
+      lappend landing_members $inst
+    }
+  }
+  set landing_members [lsort -unique $landing_members]
+  foreach inst $landing_members {
+    $cluster addInst $inst
+  }
+  puts [format "place: column %d landing holds %d cells at y %.3f to %.3f um" $column [llength $landing_members] \
+    [expr {$region_south / double($dbu)}] [expr {$region_north / double($dbu)}]]
 }
 set_dont_touch $drop_nets
 set landing_buffers [lmap net $drop_nets {
+  set found ""
   foreach iterm [[sta::sta_to_db_net $net] getITerms] {
     if {[string match land* [[$iterm getInst] getName]]} {
+      set found [$iterm getInst]
       break
     }
   }
-  $iterm getInst
+  if {$found eq ""} {
+    continue
+  }
+  set found
 }]
 hold_net_layers M7 $drop_nets
 hold_net_layers M4-M7 $band_nets
-puts "place: $landed partition nets land in buffers below their columns"
+puts "place: $hop_landed partition nets land in hop registers and $landed in buffers below their columns"
 
 # Give the ready gates a reset chain of their own
 #
@@ -544,7 +595,7 @@ report_timing_summary $build_dir/reports/place_repair_design_timing.txt $build_d
 # Repair setup and legalize again
 #
 # The top's cells take about 2% of its core, so area is priced low against period.
-set_opt_config -area_per_period 20
+price_area 20
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -47,8 +47,9 @@ set scan_band 5.4
 
 # Placement
 #
-# The hop registers and the registers of these modules are held in a box this wide east of the
-# strip, beside the frame pins.
+# The registers of these modules are held in a box of this size east of the strip, beside the
+# middle of the frame pins.
 set place_density 0.60
-set packer_width 120.0
-set packer_modules {u_frame_scheduler.* u_frame_packer.* u_tail_sealer.* u_credit_counter.*}
+set packer_width 70.0
+set packer_height 90.0
+set packer_modules {u_frame_scheduler.* u_tail_sealer.* u_credit_counter.*}
