@@ -1,6 +1,6 @@
 # Top level: layout stages, pin order and picture
 
-STAGES_$(TOP) := floorplan pins place clock groute
+STAGES_$(TOP) := floorplan pins place clock groute route
 
 # The partition's abstract and slow timing view. PARTITION_VIEWS may point at other views
 # for a trial of the floorplan.
@@ -31,5 +31,47 @@ doc/images/$(TOP)_place.png: $(BUILD)/$(TOP)/place.odb flow/$(TOP)/picture.tcl
 	convert $(BUILD)/$(TOP)/place_large.png -resize 800x -colors 64 $@
 	@size=$$(stat -c %s $@); echo "[$(TOP)] picture $@, $$size bytes"; \
 	if [ $$size -gt 300000 ]; then echo "[$(TOP)] the picture is over 300 kB"; exit 1; fi
+
+# Finish of the top: the final database, DEF, netlist and extracted wires
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_STAGE_INPUTS := flow/$(TOP)/setup.tcl flow/$(TOP)/corners.tcl $(STAGE_TCL) $(SDC_$(TOP)) $(MACRO_LEFS_$(TOP)) $(MACRO_LIBS_$(TOP))
+
+$(TOP_BUILD)/final.md5: $(TOP_BUILD)/route.odb FORCE
+	$(call stamp,$(TOP_BUILD)/route.odb flow/$(TOP)/finish.tcl $(TOP_STAGE_INPUTS),$(DONT_USE))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.md5
+	$(call run_logged,$(TOP),finish,$(call level_env,$(TOP)) $(PNR_RUN) flow/$(TOP)/finish.tcl)
+	@test -s $@
+	@cat $(TOP_BUILD)/reports/final_timing.txt
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+	@test -s $@
+
+# GDS of the top, merged with the partition's GDS
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds flow/common/gds.py
+	$(call run_logged,$(TOP),gds,$(call level_env,$(TOP)) GDS_DEF=$(TOP_BUILD)/final.def GDS_OUT=$@ \
+		GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS=$(PARTITION_BUILD)/final.gds GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+		$(PYTHON_EXE) flow/common/gds.py)
+	@test -s $@
+	@ls -l $@
+
+# Router violations and negative slack of the last stage, against the open items
+$(TOP_BUILD)/route_check.txt: $(TOP_BUILD)/final.odb checks/route_check.py signoff/pending FORCE
+	python3 checks/route_check.py --level $(TOP) --reports $(TOP_BUILD)/reports --stage final --pending signoff/pending | tee $@
+
+# Picture of the routed top
+doc/images/$(TOP)_route.png: $(TOP_BUILD)/final.def flow/$(TOP)/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,$(TOP),picture_route,$(call level_env,$(TOP)) PICTURE_DEF=$(TOP_BUILD)/final.def \
+		PICTURE=$(TOP_BUILD)/route_large.png PICTURE_WIDTH=3000 $(VIEWER_RUN) flow/$(TOP)/picture.tcl)
+	convert $(TOP_BUILD)/route_large.png -resize 800x -colors 64 $@
+	@size=$$(stat -c %s $@); echo "[$(TOP)] picture $@, $$size bytes"; \
+	if [ $$size -gt 300000 ]; then echo "[$(TOP)] the picture is over 300 kB"; exit 1; fi
+
+finish-$(TOP): $(TOP_BUILD)/final.odb
+gds-$(TOP): $(TOP_BUILD)/final.gds
+route-check-$(TOP): $(TOP_BUILD)/route_check.txt
+picture-route-$(TOP): doc/images/$(TOP)_route.png
+.PHONY: finish-$(TOP) gds-$(TOP) route-check-$(TOP) picture-route-$(TOP)
 
 CI_STEPS += place-$(TOP) pin-order-$(TOP)

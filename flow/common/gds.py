@@ -38,6 +38,14 @@ def main():
         layout.read(path)
         print(f"gds: merged {path}")
 
+    # Read the hardened blocks' layouts last. Each holds its own copies of the kit's cells,
+    # which replace the same cells rather than add to them.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for path in os.environ.get("GDS_BLOCKS", "").split():
+        layout.read(path, block_options)
+        print(f"gds: merged block {path}")
+
     # Copy the design's own tree into a clean layout, which leaves out the unused cells
     merged = db.Layout()
     merged.dbu = layout.dbu
