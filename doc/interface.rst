@@ -469,7 +469,7 @@ Header latency
 With nothing else waiting or in flight, a credit available, the link enabled
 and the configuration loaded, the frame that carries a response's header is
 launched at most 13 edges after the edge at which the response's last beat
-transferred. The design launches it 11 edges after.
+transferred. The design launches it 12 edges after.
 
 Credits
 =======

@@ -71,9 +71,13 @@ Top
        frame it gives the four lanes, in link order, to the rest of the current
        packet and then to whole new packets in weighted round-robin order, at
        most two starts a frame. It sends each partition a four-bit lane mask
+   * - Landing stages
+     - One below each column of partitions. Each holds the hop registers of
+       its column's FLITs and ORs the column's granted lanes
    * - Frame packer
-     - ORs the eight partitions' lanes into one frame. Exactly one partition
-       drives each valid lane, which the testbench asserts
+     - ORs the three columns' lanes into one frame in the merge register.
+       Exactly one partition drives each valid lane, which the testbench
+       asserts
    * - Tail sealer
      - For each lane that holds a tail, inserts the next sequence number and
        return tokens and finishes the CRC with an XOR and an inversion. One
@@ -199,8 +203,10 @@ Pipeline and header latency
 
 Edge 0 is the edge at which the top's vault port register captures a
 response's last beat. The limit is 13 edges to the frame port register with
-nothing else waiting, and the plan takes 11, which leaves two for stages that
-timing may add.
+nothing else waiting. The plan first took 11 and left two for stages that
+timing may add. One of them went to the merge register (edge 11), because a
+FLIT cannot cross from a partition's south edge to the packer in one cycle
+(see One-cycle hops), so the design now takes 12.
 
 .. list-table::
    :header-rows: 1
@@ -242,10 +248,13 @@ timing may add.
      - ``pkt_flit`` port register
    * - 10
      - top
-     - Hop register
+     - Hop register in the column's landing stage
    * - 11
      - top
-     - Merge, seal, frame port register
+     - Merge register
+   * - 12
+     - top
+     - Seal, frame port register
 
 Every path between the partition and the top runs from a port register to a
 port register in one cycle (edges 0 to 1, 5 to 6, 7 to 8 and 9 to 10). The
@@ -422,7 +431,9 @@ strip along the west edge holds the pins and the port registers. East of it
 the partitions stand on a grid of three columns and three rows at the north,
 with 12 um channels between them and 5 um of margin at the north and east
 edges. The south-west site of the grid is left to the top, and the band below
-the third row holds the scheduler, packer, sealer and APB logic.
+the third row holds the scheduler, packer, sealer and APB logic. A landing
+stage stands just below each column, column 1's at the north edge of the
+south-west site.
 
 .. list-table::
    :header-rows: 1
@@ -557,11 +568,18 @@ One-cycle hops
 A hop between a partition and the top runs from a port register to a port
 register in 709 ps. After 21 ps of uncertainty, the partition keeps 128 ps for
 its pin buffer and its register's setup or clock to output, and the top's
-register and the route across the outline get 560 ps. The longest hop runs
-from the south edge of ``u_vault2`` down over two partitions and west along
-the band, about 650 um, which takes about 330 ps when buffered at the slow
-corner (an estimate), so about 230 ps are left. The vault bus to ``u_vault2``
-is shorter, about 400 um from its port registers.
+register and the route across the outline get 560 ps. The vault bus to
+``u_vault2`` is the longest inbound hop, about 400 um from its port
+registers.
+
+The first layout put every hop register beside the packer. The FLIT hop from
+the south edge of ``u_vault2`` then ran down over two partitions and west
+along the band, up to 850 um, and its 4,096 wires met in the packer's box. On
+global routes it missed by 345 ps, because the drop alone took 345 ps from the
+partition's clock pin. Each column therefore lands its FLITs in hop registers
+just below it, at most 366 um of drop, and ORs its own granted lanes there.
+The three merged buses, 1,536 wires, run west along the band to the merge
+register in the next cycle, about 450 um from column 3.
 
 Hold at the fast corner is the risk on these hops, because the two ends sit
 on different trees. A hop needs more delay than the skew between its ends plus
@@ -604,7 +622,7 @@ Budgets
      - To be measured
    * - Header latency
      - 13 cycles
-     - 11 cycles
+     - 12 cycles
      - To be measured by the testbench
    * - Link rate
      - 722 Gb/s
