@@ -241,3 +241,7 @@ ci: ci-flow
 include model/Makefile.model
 CI_STEPS += equiv-$(PARTITION) equiv-$(TOP)
 include signoff/signoff.mk
+
+# Gate-level simulation checks and the checks of the assembled block
+include tools/sim.mk
+include checks/checks.mk

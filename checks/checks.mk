@@ -1,0 +1,67 @@
+# Checks of the targets that the sign-off command does not measure
+#
+# They run on what the levels have written and build nothing. Any input may be pointed elsewhere
+# from the command line, such as FLAT_TOP_NETLIST for a top that is not finished. The targets that
+# run several checks go on after a failure, so that every figure is reported, and fail at the end.
+
+CHECKS_DIR ?= $(BUILD)/$(TOP)/checks
+CHECK_LINES := grep -E "^(PASS|FAIL|INFO|Error|flat timing|cell mix)"
+
+# Flat timing, one session for each corner and mode
+FLAT_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/$(TOP)/final.spef
+FLAT_PARTITION_NETLIST ?= $(BUILD)/$(PARTITION)/final.v
+FLAT_PARTITION_SPEF ?= $(BUILD)/$(PARTITION)/final.spef
+FLAT_BUDGET_SDC ?= $(wildcard constraints/$(PARTITION)/*.sdc)
+FLAT_RUNS := slow-func slow-shift fast-func fast-shift
+
+flat_env = FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	FLAT_MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" FLAT_MACRO_LIBS="$(MACRO_LIBS_$(PARTITION))" \
+	FLAT_BUDGET_SDC="$(FLAT_BUDGET_SDC)" FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=constraints/$(TOP)/$(2).sdc \
+	FLAT_SUMMARY=$(CHECKS_DIR)/flat_timing_$(1)_$(2).txt
+
+# Run one session: $(1) corner-mode
+flat_run = { mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/flat_timing_$(subst -,_,$(1)).txt && \
+	echo "[check] flat timing $(1)" && \
+	$(call flat_env,$(word 1,$(subst -, ,$(1))),$(word 2,$(subst -, ,$(1)))) $(PNR_RUN) checks/flat_timing.tcl 2>&1 \
+	| tee $(CHECKS_DIR)/flat_timing_$(subst -,_,$(1)).log | $(CHECK_LINES); }
+
+flat-timing-%: FORCE
+	@$(call flat_run,$*)
+
+flat_all = $(foreach run,$(FLAT_RUNS),$(call flat_run,$(run)) || status=1;)
+
+flat-timing: FORCE
+	@status=0; $(flat_all) exit $$status
+
+# Cell mix of each level's final database, and of the assembled block
+CELL_MIX_ODB_$(PARTITION) ?= $(BUILD)/$(PARTITION)/final.odb
+CELL_MIX_ODB_$(TOP) ?= $(BUILD)/$(TOP)/final.odb
+
+# Count one level: $(1) level, $(2) more settings
+cell_mix_run = { mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/cell_mix_$(1).txt && echo "[check] cell mix $(1)" && \
+	CELL_MIX_LEVEL=$(1) CELL_MIX_ODB=$(CELL_MIX_ODB_$(1)) CELL_MIX_SUMMARY=$(CHECKS_DIR)/cell_mix_$(1).txt $(2) \
+	$(PNR_RUN) checks/cell_mix.tcl 2>&1 | tee $(CHECKS_DIR)/cell_mix_$(1).log | $(CHECK_LINES); }
+
+# The top adds the partition's figures once for each of its instances, for the assembled block
+cell_mix_top = $(call cell_mix_run,$(TOP),CELL_MIX_PARTITION=$(PARTITION) CELL_MIX_PARTITION_SUMMARY=$(CHECKS_DIR)/cell_mix_$(PARTITION).txt)
+
+cell-mix-$(PARTITION): FORCE
+	@$(call cell_mix_run,$(PARTITION))
+
+cell-mix-$(TOP): FORCE
+	@$(cell_mix_top)
+
+cell_mix_all = $(call cell_mix_run,$(PARTITION)) || status=1; $(cell_mix_top) || status=1;
+
+cell-mix: FORCE
+	@status=0; $(cell_mix_all) exit $$status
+
+# Every check of this fragment
+target-checks: FORCE
+	@status=0; $(flat_all) $(cell_mix_all) \
+	if [ $$status -ne 0 ]; then echo "target checks: FAIL, summaries in $(CHECKS_DIR)"; fi; exit $$status
+
+.PHONY: flat-timing cell-mix target-checks cell-mix-$(PARTITION) cell-mix-$(TOP)
