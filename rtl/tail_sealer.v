@@ -17,14 +17,17 @@ module tail_sealer (
   // numbered two cycles before the frame port register as before
   reg [3:0] valid_landed;
   reg [3:0] tail_landed;
+  reg [1:0] tail_count;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       valid_landed <= 4'd0;
       tail_landed <= 4'd0;
+      tail_count <= 2'd0;
     end else begin
       valid_landed <= lane_valid;
       tail_landed <= lane_tail;
+      tail_count <= {1'b0, lane_tail[0]} + {1'b0, lane_tail[1]} + {1'b0, lane_tail[2]} + {1'b0, lane_tail[3]};
     end
   end
 
@@ -41,27 +44,28 @@ module tail_sealer (
 
   // Hand out sequence numbers and return tokens, lower lane first
   reg  [15:0] sequence_number;
-  wire [1:0]  tail_count = {1'b0, tail_landed[0]} + {1'b0, tail_landed[1]} + {1'b0, tail_landed[2]} + {1'b0, tail_landed[3]};
 
-  // Compare the pool with one and two full tails, so that the pool's update
-  // takes one subtraction of a constant and one addition
+  // Compare the pool with one and two full tails, and form the pool's next
+  // value for no, one and two tails side by side, so that the tail count
+  // only selects among finished sums
   wire        pool_one = token_pool >= 16'd31;
   wire        pool_two = token_pool >= 16'd62;
   wire [15:0] pool_less_one = token_pool - 16'd31;
-  wire [15:0] pool_less_two = token_pool - 16'd62;
   wire [4:0]  first_tokens = pool_one ? 5'd31 : token_pool[4:0];
   wire [4:0]  second_tokens = pool_two ? 5'd31 : (pool_one ? pool_less_one[4:0] : 5'd0);
-  reg  [15:0] pool_left;
+  wire [16:0] pool_added = token_add ? {1'b0, token_add_value} : 17'd0;
+  wire [16:0] sum_none = {1'b0, token_pool} + pool_added;
+  wire [16:0] sum_one = {1'b0, token_pool} + pool_added - 17'd31;
+  wire [16:0] sum_two = {1'b0, token_pool} + pool_added - 17'd62;
+  reg  [16:0] pool_sum;
 
   always @(*) begin
     case (tail_count)
-      2'd0: pool_left = token_pool;
-      2'd1: pool_left = pool_one ? pool_less_one : 16'd0;
-      default: pool_left = pool_two ? pool_less_two : 16'd0;
+      2'd0: pool_sum = sum_none;
+      2'd1: pool_sum = pool_one ? sum_one : pool_added;
+      default: pool_sum = pool_two ? sum_two : pool_added;
     endcase
   end
-
-  wire [16:0] pool_sum = {1'b0, pool_left} + (token_add ? {1'b0, token_add_value} : 17'd0);
 
   reg  [20:0] tail_word [0:3];
   reg  [3:0]  tail_first;
