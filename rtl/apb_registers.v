@@ -273,9 +273,20 @@ module apb_registers (
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has been applied, because the state before it is
+  // unknown
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge apb_clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Check that the held data stays stable through a request
   always @(posedge apb_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(config_write && link_state == LINK_REQUEST && !main_in_reset))
         else $error("apb_registers: configuration changed during a transfer");
       assert (!(access_request && state != ACCESS_WAIT))

@@ -43,9 +43,20 @@ module credit_counter (
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has been applied, because the state before it is
+  // unknown
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Check against spending a credit that is not there
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!frame_sent || credit_count != 8'd0)
         else $error("credit_counter: frame sent without a credit");
       assert (credit_available == (credit_count != 8'd0))

@@ -15,6 +15,17 @@ module frame_packer (
     merged_flits <= column_flits[511:0] | column_flits[1023:512] | column_flits[1535:1024];
 
 `ifndef SYNTHESIS
+  // Check only once a reset has been applied, because the state before it is
+  // unknown
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Check the packet framing in the merge register. The grants and tail
   // flags are followed here to the merge register's cycle.
   reg [31:0] grant_sent;
@@ -54,7 +65,7 @@ module frame_packer (
     if (!rst_n) begin
       left_now = 4'd0;
     end
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (lane = 0; lane < 4; lane = lane + 1) begin
         owners = 4'd0;
         owner = 3'd0;

@@ -427,12 +427,23 @@ module frame_scheduler (
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has been applied, because the state before it is
+  // unknown
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Check lane ownership, starts, credits and the window
   integer lane;
   wire [7:0] pointer_above = at_or_above({pointer[6:0], 1'b0});
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (window == (turn_open ? at_or_above(pointer) : pointer_above))
         else $error("frame_scheduler: window %b out of step with pointer %b and quota %0d", window, pointer, quota);
       assert (!frame_sent || credit_available)

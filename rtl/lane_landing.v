@@ -67,6 +67,17 @@ module lane_landing #(
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has been applied, because the state before it is
+  // unknown
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Check the partitions' lanes against the grants
   reg [4*VAULTS-1:0] hop_valid;
 
@@ -74,7 +85,7 @@ module lane_landing #(
     hop_valid <= pkt_valid;
 
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert (hop_valid == grant_held)
         else $error("lane_landing: partition lanes %h differ from the grants %h", hop_valid, grant_held);
   end

@@ -145,6 +145,17 @@ module length_queue (
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has been applied, because the state before it is
+  // unknown
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Check the head against the entries, and against overflow and empty starts
   reg       entry_one;
   reg       entry_two;
@@ -175,7 +186,7 @@ module length_queue (
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (has_one == entry_one && has_two == entry_two && (!has_one || first_length == entry_first) && (!has_two || second_length == entry_second))
         else $error("length_queue: head registers differ from the entries");
       assert (pop_count != 2'd3)
