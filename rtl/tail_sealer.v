@@ -157,9 +157,20 @@ module tail_sealer (
   endgenerate
 
 `ifndef SYNTHESIS
+  // Check only once a reset has been applied, because the state before it is
+  // unknown
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Check that the partitions leave the tail word to the sealer
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (n = 0; n < 4; n = n + 1)
         assert (!tail_merge[n] || merged_flits[128*n+64 +: 32] == 32'd0)
           else $error("tail_sealer: tail in lane %0d arrives with a nonzero tail word", n);
