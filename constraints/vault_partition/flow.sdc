@@ -18,6 +18,11 @@ set_clock_latency -source 300 [get_clocks clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Load the south-edge outputs with the top's drop to its landing stage. Up to 520 um of M7 runs
+# straight down over the partitions below, where the top can place no buffer, so the partition
+# must drive it. The routed drops measured about 0.17 fF/um.
+set_load 70 [get_ports {pkt_start* pkt_length* pkt_flit* pkt_valid* pkt_tail* event_*}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
