@@ -185,7 +185,7 @@ report_timing_summary $build_dir/reports/clock_tree_timing.txt $build_dir/report
 # Repair setup, then hold at both corners, and legalize
 repair_timing -setup
 set area_before_hold [cell_area]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_drops $hold_margin
 set hold_share [expr {100.0 * ([cell_area] - $area_before_hold) / [cell_area]}]
 puts [format "clock: hold repair added %.1f%% of the cell area" $hold_share]
 detailed_placement

@@ -53,7 +53,7 @@ if {$routed_wns < 0 || $routed_hold_wns < 3} {
   global_route -start_incremental
   set routed_setup_margin 5
   repair_timing -setup -setup_margin $routed_setup_margin
-  repair_timing -hold -hold_margin 6
+  repair_hold_with_drops 6
   detailed_placement
 
   # Unroute every net whose pins changed, and the nets of every cell that repair sized or moved

@@ -94,9 +94,10 @@ report_timing_summary $build_dir/reports/groute_first_timing.txt $build_dir/repo
 # its tracks.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 30
 set area_before_hold [cell_area]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_drops $hold_margin
+repair_timing -setup -few_cells
+repair_hold_with_drops $hold_margin
 set hold_share [expr {100.0 * ([cell_area] - $area_before_hold) / [cell_area]}]
 puts [format "groute: hold repair added %.1f%% of the cell area" $hold_share]
 detailed_placement

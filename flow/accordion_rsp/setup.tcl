@@ -53,3 +53,27 @@ set place_density 0.60
 set packer_width 70.0
 set packer_height 90.0
 set packer_modules {u_frame_scheduler.* u_tail_sealer.* u_credit_counter.*}
+
+# Hold repair on the drops
+#
+# The nets from the partitions' south edges down to their landings are kept from setup repair,
+# which would buffer them through the channels. Hold repair must still pad them at their
+# landing end, so they are released around it.
+proc repair_hold_with_drops {margin} {
+  set drops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && $net ne "" && [$net isDoNotTouch]} {
+        lappend drops [sta::db_net_to_sta $net]
+      }
+    }
+  }
+  unset_dont_touch $drops
+  repair_timing -hold -hold_margin $margin
+  set_dont_touch $drops
+  puts "hold: [llength $drops] drops released for hold repair"
+}
