@@ -6,12 +6,14 @@ The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R8 and M1 to M3 come
 from that review and S1 to S4 from a second reading of the specification.
 P1 to P3 come from the protocol models, whose faulty variants also gave the
-traces added to R1, R6 and S4.
+traces added to R1, R6 and S4. L1 to L6 come from a review of the landing
+stages, made on the requirements and the changed plan alone.
 Each row gives the failing case, its severity, the fix now in the plan or the
 interface specification (or the reason for none), and the test or run that
 covers it. Test names are the testbench runs (``+test=NAME``). The flat
-timing and clock scripts and the four-state simulation are still to be
-written, so the rows that name them are not yet covered.
+timing and clock scripts and the four-state simulation exist, but the top has
+not been routed and extracted for them yet, so the rows that name them are
+not yet covered.
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +130,13 @@ written, so the rows that name them are not yet covered.
      - Low
      - 300 ps at the partition pins and about 450 ps of insertion, against
        650 ps.
-     - The flat clock script for each placement (to be written)
+     - The flat clock script for each placement
    * - M3
      - The outline, pin pitch, channel and M7 track use, one-cycle hops,
        header latency and hold-buffer fraction were recomputed.
      - None
      - No fault was found. The plan derives each figure.
-     - ``latency``, and the flat timing and clock scripts (to be written)
+     - ``latency``, and the flat timing and clock scripts
    * - S1
      - With a 355 ps output delay and 21 ps of uncertainty, a link
        controller clocked at the edge at the ``clk`` pin needs the frames at
@@ -202,3 +204,51 @@ written, so the rows that name them are not yet covered.
        count and keeps the beat 0 at the head of the FIFO until that slot has
        drained. Later beats of the closed response are orphans.
      - ``errors``, as for S4
+   * - L1
+     - The announce and lane-mask hops (edges 5 to 6 and 7 to 8) still run in
+       one cycle between the south edge of ``u_vault2`` and the scheduler at
+       the band's west end, about 500 to 630 um. After about 95 ps of clock
+       to output, the lane mask would need 465 ps for that distance.
+     - High
+     - None in the plan yet. No edge is left for a register on these hops.
+       The scheduler's box is placed at the middle of the frame pins, and
+       the global routes decide whether the hops close.
+     - The top's global-route and route timing (lane masks to ``u_vault2``
+       missed by 8.9 ps on the first global route with the landing stages)
+   * - L2
+     - Counted from the vault pins to the frame pins, the header takes 13
+       cycles, the limit, so no stage can be added any more.
+     - Medium
+     - The plan states 12 edges from the port register and the testbench
+       measures 13 sampled edges at the pins, with no margin left.
+     - ``latency``
+   * - L3
+     - The landing to merge hop has no budget. About 205 ps of fixed cost and
+       450 to 650 um of bus leave little of 688 ps for skew.
+     - Medium
+     - The merge register is left free in placement, so that each bit settles
+       between its column bus and its frame port register.
+     - The top's global-route and route timing
+   * - L4
+     - A short ``rst_n`` pulse could let a FLIT launched before the reset
+       through the landing and merge registers after the top leaves reset.
+     - Medium
+     - None needed. The landing stage ANDs each hop register with its held
+       grant, and the grant pipeline is reset with the landing stage, so the
+       column buses are zero until the first grant after the reset.
+     - ``reset_main``, and the four-state simulation of the netlist
+   * - L5
+     - Hops from the bottom row into the landing registers have almost no
+       wire, so about four buffers a bit are needed for hold at the fast
+       corner, not two.
+     - Low
+     - The estimate in the plan is replaced by the measured share. Hold
+       repair pads the drops at their landing end.
+     - The cell mix script (hold-buffer area of the assembled block)
+   * - L6
+     - A hop register that loads only on a grant holds stale data, which the
+       OR of the column would pass on.
+     - Low
+     - None needed. Each hop register is ANDed with its held grant before the
+       OR, so a lane that no partition of the column holds is zero.
+     - ``workload``, whose frames are checked FLIT by FLIT

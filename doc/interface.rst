@@ -468,8 +468,9 @@ Header latency
 
 With nothing else waiting or in flight, a credit available, the link enabled
 and the configuration loaded, the frame that carries a response's header is
-launched at most 13 edges after the edge at which the response's last beat
-transferred. The design launches it 12 edges after.
+sampled by the link controller at most 13 edges after the edge at which the
+response's last beat transferred. The design launches it 12 edges after that
+edge, so it is sampled at the 13th, with no edge to spare.
 
 Credits
 =======
