@@ -15,16 +15,24 @@ module frame_packer (
     merged_flits <= column_flits[511:0] | column_flits[1023:512] | column_flits[1535:1024];
 
 `ifndef SYNTHESIS
-  // Check only once a reset has been applied, because the state before it is
-  // unknown
-  reg reset_seen;
+  // Check only once a reset has been held for four edges, because the state
+  // before it is unknown and the reset pipelines start from that state too
+  reg [1:0] reset_edges;
+  reg       reset_seen;
 
-  initial
+  initial begin
+    reset_edges = 2'd0;
     reset_seen = 1'b0;
+  end
 
-  always @(posedge clk)
-    if (!rst_n)
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
       reset_seen <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
 
   // Check the packet framing in the merge register. The grants and tail
   // flags are followed here to the merge register's cycle.

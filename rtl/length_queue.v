@@ -145,16 +145,24 @@ module length_queue (
   end
 
 `ifndef SYNTHESIS
-  // Check only once a reset has been applied, because the state before it is
-  // unknown
-  reg reset_seen;
+  // Check only once a reset has been held for four edges, because the state
+  // before it is unknown and the reset pipelines start from that state too
+  reg [1:0] reset_edges;
+  reg       reset_seen;
 
-  initial
+  initial begin
+    reset_edges = 2'd0;
     reset_seen = 1'b0;
+  end
 
-  always @(posedge clk)
-    if (!rst_n)
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
       reset_seen <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
 
   // Check the head against the entries, and against overflow and empty starts
   reg       entry_one;
