@@ -196,7 +196,7 @@ What the vaults must do
   which ``vault<i>_ready`` is high. ``ready`` is registered, so a vault needs no
   skid buffer for the block.
 * Send the beats of a response in order, with ``last`` on the final one, keep
-  at most 48 responses open at once (``SLOTS``), and reuse a tag only after the
+  at most 56 responses open at once (``SLOTS``), and reuse a tag only after the
   last beat of its previous response has been taken.
 * Expect ``ready`` low while ``rst_n`` is low, and until the block has
   reloaded its configuration after ``rst_n`` is released. ``ready`` is forced

@@ -20,7 +20,7 @@ samples. An output launched by a register at edge e is sampled by the
 receiver at edge e+1. ``clk`` and ``apb_clk`` are asynchronous to each other,
 so every figure given in cycles of one clock holds only within that clock.
 
-The slot count ``SLOTS`` is a parameter of the design, 48 by default. All
+The slot count ``SLOTS`` is a parameter of the design, 56 by default. All
 figures below are for any value in its range of 12 to 56.
 
 Top ports

@@ -51,9 +51,10 @@ Vault partition
        FLITs with the half-FLIT shift into a 24-FLIT prefetch buffer,
        announces each packet to the top, and fills the lanes the top assigns
 
-``SLOTS`` sets the size. It is 48 by default and may take any value from 12 to
-56 after trial synthesis. It bounds how many responses a vault can interleave
-before its port stalls.
+``SLOTS`` sets the size and may take any value from 12 to 56. It bounds how
+many responses a vault can interleave before its port stalls. Trial synthesis
+gave about 250 cells a slot, and even 56 slots left the partition under the
+planned 36,000 cells, so 56 is the default.
 
 Top
 ---

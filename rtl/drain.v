@@ -50,9 +50,9 @@ module drain #(
   output reg  [31:0]         follow_crc,
 
   // Announcement
-  output reg  [1:0]          pkt_start,
-  output reg  [3:0]          pkt_length0,
-  output reg  [3:0]          pkt_length1
+  output wire [1:0]          pkt_start,
+  output wire [3:0]          pkt_length0,
+  output wire [3:0]          pkt_length1
 );
 
   localparam [5:0] BUFFER_FLITS = 6'd24;
@@ -267,12 +267,22 @@ module drain #(
       reserved <= reserved - {2'd0, pop_count} + reserve_head + reserve_back;
   end
 
+  // Announcement port registers hold the complement, so that the scan flop's inverted output
+  // drives the pin with no inverter between
+  reg [1:0] start_n;
+  reg [3:0] length0_n;
+  reg [3:0] length1_n;
+
+  assign pkt_start = ~start_n;
+  assign pkt_length0 = ~length0_n;
+  assign pkt_length1 = ~length1_n;
+
   // Announcement and read registers
   always @(posedge clk) begin
     if (!rst_n) begin
-      pkt_start <= 2'd0;
-      pkt_length0 <= 4'd0;
-      pkt_length1 <= 4'd0;
+      start_n <= 2'b11;
+      length0_n <= 4'hF;
+      length1_n <= 4'hF;
       read_enable <= 4'd0;
       read_rows <= 32'd0;
       lead_valid <= 1'b0;
@@ -285,9 +295,9 @@ module drain #(
       follow_count <= 3'd0;
       follow_bank <= 2'd0;
     end else begin
-      pkt_start <= {announce_head & back_go, announce_head | back_go};
-      pkt_length0 <= announce_head ? head_need[3:0] : back_need[3:0];
-      pkt_length1 <= back_need[3:0];
+      start_n <= ~{announce_head & back_go, announce_head | back_go};
+      length0_n <= ~(announce_head ? head_need[3:0] : back_need[3:0]);
+      length1_n <= ~back_need[3:0];
       read_enable <= plan_enable;
       read_rows <= plan_rows;
       lead_valid <= head_go;

@@ -11,7 +11,7 @@ module ingest (
   input  wire [8:0]   beat_tag,
   input  wire [2:0]   beat_index,
   input  wire         beat_last,
-  output reg          ready,
+  output wire         ready,
 
   // Head of the FIFO
   output wire         head_valid,
@@ -26,14 +26,19 @@ module ingest (
 
   localparam integer WIDTH = 157;
 
+  // The pointer and count leave out the beat taken at the last edge, which arrived marks. The port's
+  // valid then reaches one plain register and the ready register only, because the port leaves
+  // little time after its register.
   reg [1:0] write_pointer;
   reg [1:0] read_pointer;
   reg [2:0] count;
+  reg arrived;
 
-  wire full = count[2];
+  wire [1:0] write_position = write_pointer + {1'b0, arrived};
+  wire [2:0] held = count + {2'b00, arrived};
+  wire full = held[2];
 
-  // Entries load from the port every cycle the FIFO is not full, so that the port's valid
-  // reaches only the pointers and the count: the port leaves little time after its register.
+  // Entries load from the port every cycle the FIFO is not full
   wire [WIDTH-1:0] beat_word = {beat_last, beat_index, beat_tag, beat_check, beat_data};
   wire [WIDTH-1:0] entry_word [0:3];
 
@@ -46,7 +51,7 @@ module ingest (
 
       clock_gate u_gate (
         .clk       (clk),
-        .enable    (~full & (write_pointer == POSITION)),
+        .enable    (~full & (write_position == POSITION)),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -60,13 +65,12 @@ module ingest (
 
   wire [WIDTH-1:0] head_word = entry_word[read_pointer];
 
-  assign head_valid = count != 3'd0;
+  assign head_valid = held != 3'd0;
   assign {head_last, head_index, head_tag, head_check, head_data} = head_word;
 
   // Count with and without an arriving beat
-  wire [2:0] count_kept = count - {2'b00, head_pop};
+  wire [2:0] count_kept = held - {2'b00, head_pop};
   wire [2:0] count_grown = count_kept + 3'd1;
-  wire [2:0] count_next = beat_valid ? count_grown : count_kept;
   wire ready_kept = (count_kept <= 3'd1) & ~stalled;
   wire ready_grown = (count_grown <= 3'd1) & ~stalled;
 
@@ -75,14 +79,26 @@ module ingest (
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       count <= 3'd0;
-      ready <= 1'b0;
+      arrived <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {1'b0, beat_valid};
+      write_pointer <= write_position;
       read_pointer <= read_pointer + {1'b0, head_pop};
-      count <= count_next;
-      ready <= beat_valid ? ready_grown : ready_kept;
+      count <= count_kept;
+      arrived <= beat_valid;
     end
   end
+
+  // Fold the reset into both choices, so that the port's valid only selects between them. The ready
+  // port register holds the complement, because the scan flop has an inverted output alone.
+  wire ready_kept_next_n = ~(rst_n & ready_kept);
+  wire ready_grown_next_n = ~(rst_n & ready_grown);
+
+  reg ready_n;
+
+  assign ready = ~ready_n;
+
+  always @(posedge clk)
+    ready_n <= beat_valid ? ready_grown_next_n : ready_kept_next_n;
 
   // Hazards
   always @(posedge clk) begin

@@ -55,9 +55,9 @@ module ingest_pipeline #(
   input  wire                bank_write_go,
 
   // Event pulses
-  output reg                 event_corrected,
-  output reg                 event_uncorrectable,
-  output reg                 event_protocol
+  output wire                event_corrected,
+  output wire                event_uncorrectable,
+  output wire                event_protocol
 );
 
   // Stage 3 (slot update) state, declared first for forwarding
@@ -307,16 +307,24 @@ module ingest_pipeline #(
       update_valid <= update_load | (update_valid & ~update_retire);
   end
 
-  // Event pulses
+  // Event pulses, whose port registers hold the complement so that no inverter follows them
+  reg corrected_n;
+  reg uncorrectable_n;
+  reg protocol_n;
+
+  assign event_corrected = ~corrected_n;
+  assign event_uncorrectable = ~uncorrectable_n;
+  assign event_protocol = ~protocol_n;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      event_corrected <= 1'b0;
-      event_uncorrectable <= 1'b0;
-      event_protocol <= 1'b0;
+      corrected_n <= 1'b1;
+      uncorrectable_n <= 1'b1;
+      protocol_n <= 1'b1;
     end else begin
-      event_corrected <= update_free & takes_data & beat_corrected;
-      event_uncorrectable <= update_free & takes_data & beat_uncorrectable;
-      event_protocol <= update_free & (act_mismatch | act_reopen | act_evict_close | act_orphan | rule_d);
+      corrected_n <= ~(update_free & takes_data & beat_corrected);
+      uncorrectable_n <= ~(update_free & takes_data & beat_uncorrectable);
+      protocol_n <= ~(update_free & (act_mismatch | act_reopen | act_evict_close | act_orphan | rule_d));
     end
   end
 

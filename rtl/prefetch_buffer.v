@@ -13,10 +13,20 @@ module prefetch_buffer (
   // Lanes from the top and the FLITs placed in them
   input  wire [3:0]   pkt_lanes,
   output wire [2:0]   pop_count,
-  output reg  [511:0] pkt_flit,
-  output reg  [3:0]   pkt_valid,
-  output reg  [3:0]   pkt_tail
+  output wire [511:0] pkt_flit,
+  output wire [3:0]   pkt_valid,
+  output wire [3:0]   pkt_tail
 );
+
+  // Port registers hold the complement, so that the scan flop's inverted output drives the pin
+  // with no inverter between: the hop to the top leaves little time after the register.
+  reg [511:0] flit_n;
+  reg [3:0] valid_n;
+  reg [3:0] tail_n;
+
+  assign pkt_flit = ~flit_n;
+  assign pkt_valid = ~valid_n;
+  assign pkt_tail = ~tail_n;
 
   // Entries: FLIT q of the stream sits in column q mod 6, row (q div 6) mod 4
   wire [127:0] entry_flit [0:3][0:5];
@@ -114,13 +124,13 @@ module prefetch_buffer (
     if (!rst_n) begin
       read_row <= 2'd0;
       read_column <= 3'd0;
-      pkt_valid <= 4'd0;
-      pkt_tail <= 4'd0;
+      valid_n <= 4'hF;
+      tail_n <= 4'hF;
     end else begin
       read_row <= read_wraps ? read_row + 2'd1 : read_row;
       read_column <= read_wraps ? read_sum[2:0] - 3'd6 : read_sum[2:0];
-      pkt_valid <= lanes;
-      pkt_tail <= lane_tail;
+      valid_n <= ~lanes;
+      tail_n <= ~lane_tail;
     end
   end
 
@@ -136,9 +146,9 @@ module prefetch_buffer (
 
   always @(posedge output_clk) begin
     if (!rst_n)
-      pkt_flit <= 512'd0;
+      flit_n <= {512{1'b1}};
     else
-      pkt_flit <= lane_flit;
+      flit_n <= ~lane_flit;
   end
 
   // FLITs held, for the hazard check

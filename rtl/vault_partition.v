@@ -1,6 +1,6 @@
 // Vault partition
 module vault_partition #(
-  parameter integer SLOTS = 48
+  parameter integer SLOTS = 56
 ) (
   input  wire         clk,
   input  wire         rst_n,
