@@ -3,7 +3,7 @@
 package accordion_model;
 
   localparam int VAULTS = 8;
-  localparam int SLOTS = 48;
+  localparam int SLOTS = 56;
   localparam int TAGS = 512;
   localparam int COUNTER_MAX = 16'hffff;
 

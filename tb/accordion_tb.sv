@@ -215,6 +215,9 @@ module accordion_tb;
   longint vault_backlog_done [8];
   int vault_unstarted [8];
   int others_started [8];
+  bit probe_on;
+  longint probe_start [8];
+  longint probe_closure [8];
   bit latency_on;
   int latency_max;
   int latency_count;
@@ -639,6 +642,12 @@ module accordion_tb;
     if (vault == trace_vault) note($sformatf("packet of vault %0d tag %0d length %0d flags %b", vault, received.tag,
                                              received.length, header[18:16]));
     vault_packets[vault]++;
+    if (probe_on && received.protocol && probe_closure[vault] < 0) begin
+      probe_closure[vault] = transfers[vault] - probe_start[vault];
+      if (probe_closure[vault] != SLOTS + 1) fail($sformatf(
+          "vault %0d closed a response by rule e at its beat 0 number %0d, so it holds %0d slots, not %0d", vault,
+          probe_closure[vault], probe_closure[vault] - 1, SLOTS));
+    end
 
     // Check the tail
     if (tail[15:0] !== expected_sequence) begin
@@ -1109,8 +1118,7 @@ module accordion_tb;
                    (latency_count > 0) ? 1.0 * latency_sum / latency_count : 0.0));
     $display("FIGURE header_latency_cycles %0d", latency_max);
     if (latency_count != 64) fail($sformatf("latency measured on %0d headers of 64", latency_count));
-    if (latency_max > 14) fail($sformatf("a header was sampled %0d edges after its last beat, launched later than 13",
-                                         latency_max));
+    if (latency_max > 13) fail($sformatf("a header was sampled %0d edges after its last beat, more than 13", latency_max));
     final_checks();
   endtask
 
@@ -1443,13 +1451,13 @@ module accordion_tb;
     wait_cycles(300);
     if (credits != 0) fail($sformatf("%0d credits left after 300 cycles of traffic", credits));
 
-    // Twelve 1-beat responses behind 36 open 8-beat ones on vault 2
-    for (int g = 0; g < 12; g++) begin
+    // Fill vault 2 with 1-beat responses in every fourth slot and open 8-beat ones in the others
+    for (int g = 0; g < SLOTS / 4; g++) begin
       for (int k = 0; k < 3; k++) push_beat(2, SCRIPT_TAG_BASE + 4 * g + k, 0, 0);
       push_response(2, SCRIPT_TAG_BASE + 4 * g + 3, 1);
     end
     for (int b = 1; b < 6; b++) begin
-      for (int g = 0; g < 12; g++) begin
+      for (int g = 0; g < SLOTS / 4; g++) begin
         for (int k = 0; k < 3; k++) push_beat(2, SCRIPT_TAG_BASE + 4 * g + k, b, 0);
       end
     end
@@ -1462,7 +1470,7 @@ module accordion_tb;
     wait_backlog(3000, "credit release");
     fill_check = 0;
     for (int b = 6; b < 8; b++) begin
-      for (int g = 0; g < 12; g++) begin
+      for (int g = 0; g < SLOTS / 4; g++) begin
         for (int k = 0; k < 3; k++) push_beat(2, SCRIPT_TAG_BASE + 4 * g + k, b, b == 7);
       end
     end
@@ -1575,7 +1583,7 @@ module accordion_tb;
     // A full slot table on vault 6 behind a stalled link
     credit_hold = 1;
     for (int b = 0; b < 4; b++) begin
-      for (int k = 0; k < 40; k++) push_beat(6, SCRIPT_TAG_BASE + k, b, 0);
+      for (int k = 0; k < SLOTS - 8; k++) push_beat(6, SCRIPT_TAG_BASE + k, b, 0);
     end
     for (int v = 0; v < 8; v++) generator(v, 1, 2, 1, 8, 0, -1);
     wait_cycles(400);
@@ -1589,7 +1597,7 @@ module accordion_tb;
     release_credits();
     wait_cycles(800);
     for (int b = 4; b < 8; b++) begin
-      for (int k = 0; k < 40; k++) push_beat(6, SCRIPT_TAG_BASE + k, b, b == 7);
+      for (int k = 0; k < SLOTS - 8; k++) push_beat(6, SCRIPT_TAG_BASE + k, b, b == 7);
     end
     wait_cycles(400);
     stop_generators();
@@ -1693,13 +1701,7 @@ module accordion_tb;
     check_counters("after protocol errors");
 
     // Rule e: every slot of vault 5 open, none complete
-    for (int n = 0; n < 48; n++) push_beat(5, SCRIPT_TAG_BASE + n, 0, 0);
-    push_beat(5, SCRIPT_TAG_BASE + 48, 0, 0);
-    push_beat(5, SCRIPT_TAG_BASE, 1, 0);
-    push_beat(5, SCRIPT_TAG_BASE + 49, 0, 0);
-    for (int b = 1; b < 4; b++) begin
-      for (int n = 2; n < 50; n++) push_beat(5, SCRIPT_TAG_BASE + n, b, b == 3);
-    end
+    push_every_slot(5);
     wait_drained(4000, "full slot table");
     if (models[5].protocol_count - earlier_protocol[5] != 14) fail($sformatf(
         "rule e script made %0d protocol errors, not 3", models[5].protocol_count - earlier_protocol[5] - 11));
@@ -1709,17 +1711,61 @@ module accordion_tb;
     final_checks();
   endtask
 
+  // Open every slot of one vault and send one more beat 0, which makes rule e close the first response opened
+  function automatic void push_slot_openers(int v);
+    for (int n = 0; n <= SLOTS; n++) push_beat(v, SCRIPT_TAG_BASE + n, 0, 0);
+  endfunction
+
+  // Follow with an orphan of the closed response and a second closure, so three counts in all, then finish the rest
+  function automatic void push_slot_closers(int v);
+    push_beat(v, SCRIPT_TAG_BASE, 1, 0);
+    push_beat(v, SCRIPT_TAG_BASE + SLOTS + 1, 0, 0);
+    for (int b = 1; b < 4; b++) begin
+      for (int n = 2; n < SLOTS + 2; n++) push_beat(v, SCRIPT_TAG_BASE + n, b, b == 3);
+    end
+  endfunction
+
+  function automatic void push_every_slot(int v);
+    push_slot_openers(v);
+    push_slot_closers(v);
+  endfunction
+
   // Rule e opened from a known state on every vault
   task automatic open_every_slot();
+    for (int v = 0; v < 8; v++) push_every_slot(v);
+  endtask
+
+  // Open the slots of every vault one beat 0 every 25 cycles, which is longer than a closure takes to reach the
+  // link, so the beat 0 count at the first rule e packet gives the design's slot count
+  task automatic measure_slots();
+    bit wrong;
     for (int v = 0; v < 8; v++) begin
-      for (int n = 0; n < 48; n++) push_beat(v, SCRIPT_TAG_BASE + n, 0, 0);
-      push_beat(v, SCRIPT_TAG_BASE + 48, 0, 0);
-      push_beat(v, SCRIPT_TAG_BASE, 1, 0);
-      push_beat(v, SCRIPT_TAG_BASE + 49, 0, 0);
-      for (int b = 1; b < 4; b++) begin
-        for (int n = 2; n < 50; n++) push_beat(v, SCRIPT_TAG_BASE + n, b, b == 3);
-      end
+      probe_start[v] = transfers[v];
+      probe_closure[v] = -1;
+      pace[v] = 24;
+      push_slot_openers(v);
     end
+    probe_on = 1;
+    wait_scripts(30 * (SLOTS + 1), "paced beat 0s");
+    wait_cycles(40);
+    probe_on = 0;
+
+    // End the run on a wrong count, because every later check assumes SLOTS slots; the simulation stops before the
+    // next edge, so nothing after it runs
+    wrong = 0;
+    for (int v = 0; v < 8; v++) begin
+      pace[v] = 0;
+      if (probe_closure[v] < 0) fail($sformatf(
+          "vault %0d took %0d beat 0s and closed nothing, so it holds more than %0d slots", v, SLOTS + 1, SLOTS));
+      if (probe_closure[v] != SLOTS + 1) wrong = 1;
+    end
+    if (wrong) begin
+      finish_run();
+      @(posedge clk);
+    end
+    note($sformatf("rule e closed a response at beat 0 number %0d on every vault, so each holds %0d slots", SLOTS + 1,
+                   SLOTS));
+    for (int v = 0; v < 8; v++) push_slot_closers(v);
   endtask
 
   // Slot allocation, wrap and reuse at every position, rule e and the full slot table on every vault
@@ -1734,8 +1780,8 @@ module accordion_tb;
     credit_delay = 2;
     power_up(32, 32'h11111111);
 
-    // Move each allocation pointer: 1-beat responses drain in order, so n of them from reset leave it at n mod 48
-    offsets = '{5, 47, 30, 21, 39, 11, 14, 26};
+    // Move each allocation pointer: 1-beat responses drain in order, so n of them from reset leave it at n mod SLOTS
+    offsets = '{5, SLOTS - 1, 30, SLOTS - 7, 39, 11, 14, SLOTS - 4};
     for (int v = 0; v < 8; v++) begin
       for (int n = 0; n < offsets[v]; n++) push_response(v, n, 1);
     end
@@ -1744,7 +1790,8 @@ module accordion_tb;
     // Every slot open: rule e closes the first response opened, then its orphan and one more closure
     for (int round = 0; round < 2; round++) begin
       for (int v = 0; v < 8; v++) earlier_protocol[v] = models[v].protocol_count;
-      open_every_slot();
+      if (round == 0) measure_slots();
+      else open_every_slot();
       wait_drained(4000, "every slot open");
       for (int v = 0; v < 8; v++) begin
         if (models[v].protocol_count - earlier_protocol[v] != 3) fail($sformatf(
@@ -1765,7 +1812,7 @@ module accordion_tb;
     expect_write(ADDR_CTRL, 32'h0, "CTRL");
     for (int v = 0; v < 8; v++) begin
       pace[v] = 8;
-      for (int n = 0; n < 72; n++) push_response(v, n, 3);
+      for (int n = 0; n < SLOTS + 24; n++) push_response(v, n, 3);
       silent[v] = 0;
       waiting[v] = 0;
     end
@@ -1885,6 +1932,7 @@ module accordion_tb;
     fill_started = 0;
     packet_index = 0;
     packet_length = 0;
+    probe_on = 0;
     latency_on = 0;
     latency_max = 0;
     latency_count = 0;
