@@ -15,7 +15,7 @@ set_wire_values
 bar_cells
 set clock_min_layer M4
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 foreach run_corner $run_corners {
   read_spef -corner $run_corner $build_dir/route.spef
 }

@@ -14,12 +14,10 @@ set_propagated_clock [all_clocks]
 set_wire_values
 bar_cells
 
-# Route clocks from M4 up, and hold no capacity back for detailed routing yet. The hop wires of
-# eight partitions converge on the band under the columns and on the packer's box, which are the
-# tightest places on the die.
+# Route clocks from M4 up, and hold back routing_adjustment of every layer for detailed
+# routing
 set clock_min_layer M4
 set hold_margin 6
-set routing_adjustment 0.0
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 

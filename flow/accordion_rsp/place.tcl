@@ -229,7 +229,9 @@ puts "place: $held_gates clock gates held with their port and hop registers"
 # Land the partitions' south-edge buses below their columns
 #
 # Every net on a partition's south edge runs straight down on M7, over the partitions below
-# it, to the band or the south-west site under the column. A packet FLIT bit lands in its hop
+# it, to the band or the south-west site under the column. The drops keep to the vertical
+# layers M5 and M7 with M6 between them: held to M7 alone, the router could not reach the pins
+# on M5 under the partitions' M6 and left 61,566 violations. A packet FLIT bit lands in its hop
 # register, which the column's landing region holds just under the column together with the
 # column's clock gates and grant registers. Every other net (starts, lengths, events and lane
 # masks) lands in a buffer under its own pin, the partitions of a column in separate rows, four
@@ -238,7 +240,8 @@ puts "place: $held_gates clock gates held with their port and hop registers"
 # their merged buses leave the corner of u_vault6 free for the vault 6 and 7 buses, and column
 # 3's bus runs west under column 2's landing region rather than through it.
 set land_offset {2 20.0 3 60.0}
-set landing_depth 16.0
+set landing_depth 24.0
+set hop_rows 10
 set land_cell [get_lib_cells BUFx6f_ASAP7_75t_L]
 set land_width [expr {[[$db findMaster BUFx6f_ASAP7_75t_L] getWidth] / double($dbu)}]
 set row_height 0.27
@@ -290,6 +293,8 @@ set hop_landed 0
 set drop_nets {}
 set band_nets {}
 set landing_cells [dict create]
+set hop_slots [dict create]
+set hop_placed {}
 dict for {column members} $column_rank {
   set rank 0
   set offset [expr {[dict exists $land_offset $column] ? [dict get $land_offset $column] : 0.0}]
@@ -311,6 +316,7 @@ dict for {column members} $column_rank {
         set registers [hop_registers $net]
         if {[llength $registers] > 0} {
           dict lappend landing_cells $column {*}$registers
+          dict lappend hop_slots "$column $rank" [list [[$iterm getBBox] xCenter] [lindex $registers 0]]
           lappend drop_nets [sta::db_net_to_sta $net]
           incr hop_landed
           continue
@@ -344,6 +350,34 @@ dict for {column members} $column_rank {
       incr landed
     }
     incr rank
+  }
+
+  # Place each hop register below its own pin
+  #
+  # Every drop comes down on M7 and needs a via stack to its register's pin on M1. Packed by the
+  # placer, 1,536 registers of a column and their hold buffers took 16 um of rows, and the stacks
+  # left 93,000 router violations there. Each partition's registers are therefore spread over
+  # hop_rows rows, every other row kept free, in the order of their pins, so that a row holds
+  # every hop_rows-th register and the stacks stand apart.
+  set first_hop_row [expr {$top_row - 4 * [llength $members]}]
+  dict for {key entries} $hop_slots {
+    lassign $key slot_column rank
+    if {$slot_column != $column} {
+      continue
+    }
+    set index 0
+    foreach entry [lsort -real -index 0 $entries] {
+      lassign $entry pin_x register
+      set width [expr {[[$register getMaster] getWidth] / double($dbu)}]
+      set row [expr {$first_hop_row - 2 * $hop_rows * $rank - 2 * ($index % $hop_rows)}]
+      set y [expr {round(($core_margin + $row_height * $row) * $dbu)}]
+      set x [expr {round(($core_margin + $site_width * round(($pin_x / double($dbu) - $width / 2 - $core_margin) / $site_width)) * $dbu)}]
+      $register setLocation $x $y
+      $register setOrient [row_orient $x $y]
+      $register setPlacementStatus FIRM
+      lappend hop_placed $register
+      incr index
+    }
   }
 
   # Hold the column's hop registers, clock gates and grant registers below its landing rows
@@ -384,7 +418,7 @@ set landing_buffers [lmap net $drop_nets {
   }
   set found
 }]
-hold_net_layers M7 $drop_nets
+hold_net_layers M5-M7 $drop_nets
 hold_net_layers M4-M7 $band_nets
 puts "place: $hop_landed partition nets land in hop registers and $landed in buffers below their columns"
 
@@ -575,8 +609,9 @@ puts "scan: [llength $clk_flops] clk flops and [llength $apb_flops] apb_clk flop
 scan_stitch [chain_ports in $scan_clk_chains] [chain_ports out $scan_clk_chains] $scan_band $clk_flops
 scan_stitch [chain_ports in $scan_apb_chains] [chain_ports out $scan_apb_chains] $scan_band $apb_flops
 
-# Let the landing buffers and the reset chain step clear of the taps when legalized
-foreach buffer [concat $landing_buffers $reset_chain] {
+# Let the landing buffers, the hop registers and the reset chain step clear of the taps when
+# legalized
+foreach buffer [concat $landing_buffers $reset_chain $hop_placed] {
   $buffer setPlacementStatus PLACED
 }
 

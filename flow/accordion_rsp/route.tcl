@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 set_wire_values
 set clock_min_layer M4
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 
 # Fill the rows before detailed routing, because decap cells added after it can break spacing
 # to the wires

@@ -30,6 +30,10 @@ set tap_distance 25
 set min_layer M2
 set max_layer M7
 
+# Global routing holds back this share of every layer for detailed routing. With none held back,
+# the first detailed route of the landing stages left 96,448 violations.
+set routing_adjustment 0.15
+
 # Pins
 set pin_layers {M4 M6}
 set pin_end_margin 3.0
