@@ -26,7 +26,23 @@ floorplan-check-%: $(BUILD)/%/place.def FORCE
 	@echo "[check] floorplan and scan of $*"
 	$(call level_env,$*) LEVEL=$* DEF=$< $(VIEWER_RUN) checks/floorplan_check.tcl
 
-.PHONY: signoff-lock
+# Whole sign-off: every level built to GDS, the partition first, then the top, then the project's
+# own checks of the assembled block and its netlists. Each part runs even when one before it
+# failed, and the target fails at the end. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_RUN_OUT := $(BUILD)/signoff
+SIGNOFF_RECORD ?=
+
+signoff: gds-$(PARTITION) views-$(PARTITION) gds-$(TOP)
+	@status=0; \
+	for level in $(PARTITION) $(TOP); do \
+		echo "[signoff] $$level"; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN_OUT)/$$level $(SIGNOFF_RECORD) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory target-checks || status=1; \
+	$(MAKE) --no-print-directory sim-checks SIM_DB_$(TOP)=$(TOP_BUILD)/final.odb || status=1; \
+	exit $$status
+
+.PHONY: signoff-lock signoff
 
 CI_STEPS += signoff-lock function-$(PARTITION) function-$(TOP) early-$(PARTITION) early-$(TOP) \
 	floorplan-check-$(PARTITION) floorplan-check-$(TOP)

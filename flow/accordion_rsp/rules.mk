@@ -12,6 +12,8 @@ BLACKBOXES_$(TOP) := $(PARTITION)
 $(BUILD)/$(TOP)/synth.md5: $(MACRO_LIBS_$(TOP))
 $(BUILD)/$(TOP)/floorplan.md5: $(MACRO_LEFS_$(TOP))
 
+VIEWS_FROM_$(TOP) := final
+
 $(eval $(call level_rules,$(TOP)))
 
 # Pin order of the placed top, the hand-off for the die's switch column
@@ -75,3 +77,21 @@ picture-route-$(TOP): doc/images/$(TOP)_route.png
 .PHONY: finish-$(TOP) gds-$(TOP) route-check-$(TOP) picture-route-$(TOP)
 
 CI_STEPS += place-$(TOP) pin-order-$(TOP)
+
+# Hand-off to chip integration: GDS, abstract, Liberty of each corner, routed netlist, extracted
+# wires and constraints of both levels, the pin order, and the clock report of each placement
+# from the flat timing of the assembled block. The flat timing may fail a target and the views
+# are still handed off, but its report must have been written.
+HANDOFF := $(BUILD)/handoff
+
+handoff: gds-$(PARTITION) views-$(PARTITION) gds-$(TOP) views-$(TOP) pin-order-$(TOP)
+	-@$(MAKE) --no-print-directory flat-timing-slow-func
+	@test -s $(CHECKS_DIR)/flat_timing_slow_func.txt || { echo "[handoff] no clock report"; exit 1; }
+	@for level in $(PARTITION) $(TOP); do \
+		mkdir -p $(HANDOFF)/$$level && \
+		cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(BUILD)/$$level/views/*.lef \
+			$(BUILD)/$$level/views/*.lib constraints/$$level/func.sdc constraints/$$level/shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(TOP_BUILD)/pin_order.csv $(CHECKS_DIR)/flat_timing_slow_func.txt $(HANDOFF)/$(TOP)/
+	@ls -l $(HANDOFF)/*
+.PHONY: handoff
