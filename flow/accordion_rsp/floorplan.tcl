@@ -94,7 +94,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7 -snap_to_grid
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 4.0 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.0 -snap_to_grid
+
+# Start the M9 straps 1 um in. At an offset of 3 um on the 481.68 um outline, the grid added a
+# last VDD strap 0.28 um from the last VSS strap, which the router reported as M9 spacing.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -111,6 +114,26 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Check that no M9 strap stands closer to a strap of the other supply than their spacing
+set m9_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend m9_straps [list [$box xMin] [$box xMax] $net_name]
+      }
+    }
+  }
+}
+set m9_straps [lsort -integer -index 0 $m9_straps]
+foreach left [lrange $m9_straps 0 end-1] right [lrange $m9_straps 1 end] {
+  if {[lindex $left 2] ne [lindex $right 2] && [lindex $right 0] - [lindex $left 1] < round(3.8 * $dbu)} {
+    error [format "floorplan: M9 straps of %s and %s only %.3f um apart at x %.3f um" [lindex $left 2] [lindex $right 2] \
+      [expr {([lindex $right 0] - [lindex $left 1]) / double($dbu)}] [expr {[lindex $left 1] / double($dbu)}]]
+  }
+}
+puts "floorplan: [llength $m9_straps] M9 straps, each at least 3.8 um from the other supply's"
 
 # Swap the top's flops for scan flops
 scan_swap scan_en $scan_exclude
