@@ -25,15 +25,16 @@ proc is_gate {inst} {
 }
 
 # Return the cells that stand between a port and the logic: the flop that captures an input,
-# with the buffer or reset gate before it, and the flop that drives an output with the
-# inverter or gate behind it
+# with the gates before it, and the flop that drives an output with the inverter or gate behind
+# it. A vault's valid passes up to three gates (the reset and the configuration) on its way to
+# its flop, in a form that synthesis chooses anew each time.
 proc port_cells {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL" || $net eq ""} {
     return {}
   }
   if {[$bterm getIoType] eq "INPUT"} {
-    return [input_cells $net 2]
+    return [input_cells $net 4]
   }
   return [output_cells $net 3]
 }
