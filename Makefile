@@ -239,7 +239,11 @@ ci: ci-flow
 
 # Protocol models, run outside continuous integration
 include model/Makefile.model
-CI_STEPS += equiv-$(PARTITION) equiv-$(TOP)
+# Equivalence of each level's final netlist, the last that the flow writes
+equiv-final-%: $(BUILD)/%/final.v
+	@$(MAKE) --no-print-directory equiv-$* EQUIV_NETLIST=$<
+
+CI_STEPS += equiv-final-$(PARTITION) equiv-final-$(TOP)
 include signoff/signoff.mk
 
 # Gate-level simulation checks and the checks of the assembled block

@@ -76,7 +76,7 @@ route-check-$(TOP): $(TOP_BUILD)/route_check.txt
 picture-route-$(TOP): doc/images/$(TOP)_route.png
 .PHONY: finish-$(TOP) gds-$(TOP) route-check-$(TOP) picture-route-$(TOP)
 
-CI_STEPS += place-$(TOP) pin-order-$(TOP)
+CI_STEPS += route-check-$(TOP) gds-$(TOP) pin-order-$(TOP)
 
 # Hand-off to chip integration: GDS, abstract, Liberty of each corner, routed netlist, extracted
 # wires and constraints of both levels, the pin order, and the clock report of each placement
