@@ -15,7 +15,8 @@ which 8,862 are registers and 183 clock gates. The top's synthesis for its first
 the partition as a black box, gave 22,872 cells with 7,918 registers. Trial syntheses of the
 partition alone gave 22,312 cells at SLOTS=12, 29,734 at 48 and 31,769 at 56, which is about 230
 to 270 cells a slot. SLOTS=56 comes nearest the specification's estimate of 36,000 cells for the
-partition, so it is now the default.
+partition, so it is now the default. With the port registers of run S3 the partition synthesizes
+to 28,726 cells at 56 slots, and 36,498 cells stand after its final stage.
 
 Layout runs
 -----------
@@ -76,10 +77,26 @@ marked (s). A dash means that the run did not reach or did not record the figure
    M7, top, 2026-12-21 11:47, place, -39.9, -150, -4.0, -, -, -, "21,204 (s)"
    M7 clock, top, 2026-12-21 11:47, clock, -8.7, -, +6.0, -, -, -, -
    M7 groute, top, 2026-12-21 11:47, groute, -345.3, "-246,036", +2.7, "0; 1 edge after repair", -, "8,860.8", "74,361"
+   S1, partition (56 slots), 2026-12-21 13:50, final, -6.0, -37.9, +7.5, -, 0, -, "30,554 (s)"
+   S2, partition (56 slots), 2026-12-21 14:05, final, -13.3, -19.8, +5.2, -, 0, -, "28,780 (s)"
+   S3, partition (56 slots), 2026-12-21 14:25, final, +5.2, 0, +8.2, -, 0, -, "28,726 (s)"
+   S4, partition (56 slots), 2026-12-21 14:50, final, +4.7, 0, +8.7, 1 edge after repair, 0, -, "36,498"
+   L1, top (landing stages), 2026-12-21 13:50, place, -77.7, -958, -3.6, -, -, -, "21,925 (s)"
+   L2, top, 2026-12-21 14:07, groute, -73.2, -472, -92.2, "2 edges", -, -, -
+   L3, top, 2026-12-21 14:15, groute, -63.8, -683, +6.1, -, -, "7,782.2", "60,255"
+   L5, top, 2026-12-21 14:22, groute, -91.6, -322, +6.2, -, -, -, -
+   L6, top, 2026-12-21 14:27, groute, -25.8, -100, +6.1, -, -, -, -
+   L6 route, top, 2026-12-21 14:33, route (stopped), -, -, -, -, "96,448", -, -
+   L8, top, 2026-12-21 14:52, route (stopped), -24.8 (groute), "-1,508 (groute)", +2.1 (groute), "27 edges", "93,036", -, -
+   L9, top, 2026-12-21 15:00, route (stopped), -6.6 (groute), -11 (groute), +6.0 (groute), -, "61,566", -, -
+   L10, top, 2026-12-21 15:15, final, +5.2, 0, +9.5, -, 0, -, -
 
-The partition rows C0 and P0 ran the first flow scripts on the partition's RTL of 07:51. The
-sign-off rows ran the project's sign-off command on the final database of the run named. The top
-was never routed in detail, so it has no router DRC count. The top's clock trials CT1, R4 and R6
+Rows S1 to S4 are the partition at 56 slots, described in ``vault_partition-slots-56.rst``,
+and rows L1 to L10 the top with its landing stages, described in ``accordion_rsp-landing-stages.rst``.
+L2 to L10 ran on the 48-slot partition. The partition rows C0 and P0 ran the first flow scripts on
+the partition's RTL of 07:51. The
+sign-off rows ran the project's sign-off command on the final database of the run named. The top was
+first routed in detail in L6, and first routed clean in L10. The top's clock trials CT1, R4 and R6
 to R10, and the second repair round M5b, are described in the clock tree and global route
 records and are not in the table.
 

@@ -52,10 +52,37 @@ south-edge outputs with 70 fF, the measured drop, so that its own repair sizes t
    L5, token pool sums side by side; hold before setup repair, +22.8, -91.6, +6.2, FLIT drop from u_vault2
    L6, partition drives its drops (70 fF), +28.1, -25.8, +6.1, scheduler's current_remaining
 
+Detailed route
+--------------
+
+The first detailed routes of the top failed. L6, with no capacity held back in global routing,
+left 96,448 violations, and L8, with 15% held back, 93,036. Most were shorts on M6 and M7 and V6
+cut spacing in the three landing regions, where 1,536 drops a column came down on M7 to registers
+that the placer had packed into 16 um of rows, with their hold buffers::
+
+   L8 route: 14331 Short on M6, 13469 Short on M7, 10972 Cut Spacing on V6
+             586 at ( 316.66 402.61 ): more nets than tracks
+
+L9 placed each partition's hop registers below their own pins, over ten rows with every other row
+free, and left 61,566, now at the partitions' corners, with 7,153 nets reported outside the layers
+that the flow held them to. The drops were held to M7 alone, and the pins lie on M5 under the
+partitions' M6 blockage, so the router could reach them only by breaking that rule. L10 lets the
+drops use M5 to M7, and routed with no violations in 327 s. Its final stage repaired on the
+extracted wires and ended at +5.2 ps setup and +9.5 ps hold.
+
+.. csv-table::
+   :header: Run, Change, Groute setup ps, Router violations, Final setup / hold ps
+   :widths: 6, 40, 12, 12, 16
+
+   L6, as above, -25.8, "96,448", -
+   L8, 15% of every layer held back in global routing, -24.8, "93,036", -
+   L9, hop registers below their pins over ten rows, -6.6, "61,566", -
+   L10, drops on M5 to M7, -5.1, 0, +5.2 / +9.5
+
 Unchecked and failing
 ---------------------
 
-The scheduler's start decision (``current_remaining``) misses by 25.8 ps at global route. Hold
+The L-runs used the 48-slot partition; the top is rerun on the 56-slot one. Hold
 repair at the clock and global-route stages added 12 to 16% of the top's own cell area, which
 the cell mix script puts against the whole block's cell area. The partition's final slack moved
 from +2.4 to -9.2 ps with the new output loads, on a vault_valid input path.
