@@ -28,7 +28,26 @@ report_timing_summary $build_dir/reports/finish_routed_timing.txt $build_dir/rep
 # extraction has read hold up to 2 ps worse than the flow's.
 set routed_wns [sta::worst_slack -max]
 set routed_hold_wns [sta::worst_slack -min]
-if {$routed_wns < 0 || $routed_hold_wns < 3} {
+
+# Find the partition clock pins that the extracted wires put early
+#
+# The clock stage brings each partition pin within 10 ps of its 300 ps budget on placement
+# parasitics, and the extracted clock wires came out about 35 ps faster. A pin more than 10 ps
+# early gets delay buffers of about 14 ps each at the slow corner, in the repair below.
+set partition_clock_budget 300.0
+set clock_budget_tolerance 10.0
+set clock_budget_step 14.0
+set clock_delay_buffer BUFx4f_ASAP7_75t_SL
+set early_pins {}
+foreach pin [get_pins [lmap name [dict keys $partition_grid] { format "%s/clk" $name }]] {
+  set arrival [pin_arrival $pin slow]
+  if {$arrival < $partition_clock_budget - $clock_budget_tolerance} {
+    lappend early_pins [list $pin [expr {round(($partition_clock_budget - $arrival) / $clock_budget_step)}]]
+  }
+  puts [format "finish: %s clocked at %.1f ps on the extracted wires" [get_full_name $pin] $arrival]
+}
+
+if {$routed_wns < 0 || $routed_hold_wns < 3 || [llength $early_pins] > 0} {
   # Note each cell's place and each net's pins before repair
   proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -51,6 +70,16 @@ if {$routed_wns < 0 || $routed_hold_wns < 3} {
   # paths slower than the flow's.
   remove_fillers
   global_route -start_incremental
+
+  # Bring the early partition pins onto their budget
+  foreach entry $early_pins {
+    lassign $entry pin count
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
+        -buffer_name partition_clock_delay -net_name partition_clock_delay
+    }
+    puts "finish: [get_full_name $pin] takes $count delay buffers"
+  }
   set routed_setup_margin 5
   repair_timing -setup -setup_margin $routed_setup_margin
   repair_hold_with_drops 6
