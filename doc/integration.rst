@@ -239,7 +239,8 @@ Hand-off views
 ==============
 
 The Makefile builds the views of each level (``make views-vault_partition``
-and ``make views-accordion_rsp``).
+and ``make views-accordion_rsp``), and ``make handoff`` collects everything
+below in ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +265,8 @@ and ``make views-accordion_rsp``).
      - The routed netlist
    * - SPEF
      - Partition, top
-     - One for each corner, extracted from the routed design
+     - Extracted from the routed design with the kit's extraction rules,
+       which have one corner
    * - SDC
      - Partition, top
      - Functional and shift modes. The partition's constraints hold its clock
