@@ -1,0 +1,16 @@
+name,figure,value
+vault_partition,bench_cycles,8390
+vault_partition,bench_header_latency_cycles,13
+vault_partition,bench_link_gbps,722.1
+vault_partition,cell_area_um2,6806.25
+vault_partition,core_area_um2,19712.2
+vault_partition,die_area_um2,20323.4
+vault_partition,excepted_endpoints,8
+vault_partition,exceptions,6
+vault_partition,hold_slack_ns,0.008591
+vault_partition,period_ns,0.709
+vault_partition,power_mw,40.8556
+vault_partition,setup_slack_ns,0.004722
+vault_partition,synth_cells,28722
+vault_partition,timed_endpoints,40118
+vault_partition,wire_length_um,342144
