@@ -168,6 +168,45 @@ foreach group $groups next [concat [lrange $groups 1 end] {{}}] {
 }
 puts "place: $registered_ports ports registered beside their pins"
 
+# Buffer the inputs that meet logic
+#
+# An input whose net reaches a gate, rather than a register, clock gate or buffer, gets a buffer
+# of its own beside its pin, so that the outside sees one known load or driver. The buffer joins
+# the strip region that covers its pin. The clock ports are left to the tree.
+proc is_port_stage {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[is_flop $inst] || [regexp {^(ICG|BUF|INV|TIE)} $master] || [[$inst getMaster] isBlock]}]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT" || $name in {clk apb_clk} || $net eq "NULL" || $net eq ""} {
+    continue
+  }
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    if {![is_port_stage [$iterm getInst]]} {
+      set meets_logic 1
+    }
+  }
+  if {!$meets_logic} {
+    continue
+  }
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [sta::db_net_to_sta $net] \
+    -buffer_name port_buffer -net_name port_buffer]]
+  set y [pin_y $bterm]
+  dict for {group edges} $group_edges {
+    lassign $edges low high
+    if {$y >= $low && $y < $high} {
+      [$block findGroup ports_$group] addInst $buffer
+    }
+  }
+  $buffer setLocation [expr {round(($core_margin + 1.0) * $dbu)}] $y
+  incr port_buffers
+}
+puts "place: $port_buffers inputs that meet logic get a buffer beside their pin"
+
 # Keep the scheduler and sealer at the band's west end
 #
 # The scheduler sends its lane grants to every partition and landing, and the sealer's
@@ -498,7 +537,7 @@ set reset_x [expr {$core_margin + 2.0}]
 # The chain carries rst_n itself. A gate that synthesis fed with rst_n inverted gets an
 # inverter of its own at its stop, because synthesis chooses the gate's form vault by vault.
 set reset_root [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] ready_reset_root]
-set root_net [odb::dbNet_create $block ready_reset_root]
+set root_net [odb::dbNet_create $block ready_reset_root_net]
 [$reset_root findITerm A] connect $reset_net
 [$reset_root findITerm Y] connect $root_net
 place_at $reset_root $reset_x $reset_y
@@ -513,7 +552,7 @@ foreach direction {north south} {
       continue
     }
     set stop [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] ready_reset_$vault]
-    set stop_net [odb::dbNet_create $block ready_reset_$vault]
+    set stop_net [odb::dbNet_create $block ready_reset_net_$vault]
     [$stop findITerm A] connect $previous
     [$stop findITerm Y] connect $stop_net
     place_at $stop $reset_x $ready_y
