@@ -18,6 +18,14 @@ to 270 cells a slot. SLOTS=56 comes nearest the specification's estimate of 36,0
 partition, so it is now the default. With the port registers of run S3 the partition synthesizes
 to 28,726 cells at 56 slots, and 36,498 cells stand after its final stage.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit ``d2ea527`` on 2026-12-21, after the runs S1 to S4 and L1 to L15. The
+outline at freeze is 142.56 x 142.56 um for the partition and 481.68 x 722.52 um for the top.
+``runs/signoff.csv`` holds the main figures of the partition's whole sign-off run on that RTL,
+written by the sign-off command with ``--record``.
+
 Layout runs
 -----------
 

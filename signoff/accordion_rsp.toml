@@ -90,3 +90,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# Outline frozen with the RTL: the rectangle around the 56-slot partitions, west edge 1.5 times
+# the north edge
+[[goal]]
+figure = "die_area_um2"
+max = 348023.5
