@@ -98,9 +98,15 @@ marked (s). A dash means that the run did not reach or did not record the figure
    L8, top, 2026-12-21 14:52, route (stopped), -24.8 (groute), "-1,508 (groute)", +2.1 (groute), "27 edges", "93,036", -, -
    L9, top, 2026-12-21 15:00, route (stopped), -6.6 (groute), -11 (groute), +6.0 (groute), -, "61,566", -, -
    L10, top, 2026-12-21 15:15, final, +5.2, 0, +9.5, -, 0, -, -
+   L11, top (56-slot partition), 2026-12-21 15:40, place (stopped), -108.4, -704, -3.5, -, -, -, "21,867 (s)"
+   L12, top, 2026-12-21 15:50, final, +6.8, 0, +6.8, -, 1, -, -
+   L14, top, 2026-12-21 16:05, final, +5.7, 0, +6.5, -, 0, -, -
+   L15, top, 2026-12-21 16:12, final, +5.7, 0, +8.8, -, 0, "7,865.5", "58,718"
+   L16, top, 2026-12-21 16:47, final, -11.2, -250, +9.1, -, 0, -, -
 
 Rows S1 to S4 are the partition at 56 slots, described in ``vault_partition-slots-56.rst``,
-and rows L1 to L10 the top with its landing stages, described in ``accordion_rsp-landing-stages.rst``.
+rows L1 to L10 the top with its landing stages, described in ``accordion_rsp-landing-stages.rst``,
+and rows L11 to L16 the top on the 56-slot partition, described in ``accordion_rsp-first-route.rst``.
 L2 to L10 ran on the 48-slot partition. The partition rows C0 and P0 ran the first flow scripts on
 the partition's RTL of 07:51. The
 sign-off rows ran the project's sign-off command on the final database of the run named. The top was

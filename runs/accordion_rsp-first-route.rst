@@ -42,6 +42,16 @@ than 10 ps early delay buffers of about 14 ps (L15): 2 or 3 a pin, and 97 cells 
    L12, valid registers held through four gates, -30.9, +3.2, 1, +6.8 / +6.8
    L14, M9 straps 1 um in, -30.9, +3.2, 0, +5.7 / +6.5
    L15, partition pins padded on the extracted wires, -30.9, +3.2, 0, +5.7 / +8.8
+   L16, input buffers; reset chain nets renamed, -42.9, -, 0, -11.2 / +9.1
+
+Input buffers
+-------------
+
+Sign-off of L15 found 62 ports that meet logic with no buffer, and no parasitics on the nine nets
+of the ready reset chain, which had the names of their own buffers. L16 gives the 57 inputs that
+reach a gate a buffer beside their pin and names the nets apart. It routed with no violations and
+ended at -11.2 ps setup on the vault4 data inputs into their port registers, each behind up to
+nine hold buffers, and +9.1 ps hold. Placement was -42.9 ps on the scheduler's start decision.
 
 Checks of the assembled block on L15
 ------------------------------------
