@@ -403,4 +403,174 @@ package accordion_model;
     endfunction
   endclass
 
+  // Return-token pool
+  localparam int POOL_MAX = 16'hffff;
+  localparam int TAIL_TOKENS = 31;
+  localparam int WRITE_DONE = 0;
+  localparam int WRITE_REFUSED = 1;
+  localparam int WRITE_ABANDONED = 2;
+
+  // The cycle in which a TOKENS write lands is not seen at the ports. While one is in flight the model therefore
+  // keeps every pool value that agrees with the tails seen so far, each marked with whether the write is in it.
+  // Near the limit the landing cycle decides how much saturation cuts off, so these values can stay apart until
+  // a read or the tail that empties the pool settles them.
+  class token_model;
+    int pool [$];
+    bit landed [$];
+    int frame_tokens [$];
+    int next_pool [$];
+    bit next_landed [$];
+    bit next_seen [int];
+    int adding;
+    bit writing;
+
+    function new();
+      adding = 0;
+      writing = 0;
+      reset();
+    endfunction
+
+    // Empty the pool, as a reset of clk's logic does; a write in flight can still land after it
+    function void reset();
+      pool = '{0};
+      landed = '{0};
+      frame_tokens.delete();
+    endfunction
+
+    function int saturate(int value);
+      return (value > POOL_MAX) ? POOL_MAX : value;
+    endfunction
+
+    function void keep(int value, bit has_write);
+      if (next_seen.exists(2 * value + int'(has_write))) return;
+      next_seen[2 * value + int'(has_write)] = 1;
+      next_pool.push_back(value);
+      next_landed.push_back(has_write);
+    endfunction
+
+    function void commit();
+      pool = next_pool;
+      landed = next_landed;
+      next_pool.delete();
+      next_landed.delete();
+      next_seen.delete();
+    endfunction
+
+    // Take the frame's tails in lane order from one pool value; -1 when they do not fit it
+    function int take_from(int value);
+      foreach (frame_tokens[k]) begin
+        if (frame_tokens[k] != ((value < TAIL_TOKENS) ? value : TAIL_TOKENS)) return -1;
+        value -= frame_tokens[k];
+      end
+      return value;
+    endfunction
+
+    function void tail(int tokens);
+      frame_tokens.push_back(tokens);
+    endfunction
+
+    // Apply the tails of one frame, with the write landed before the frame or not yet; a write that lands in the
+    // frame's own cycle is added after its tails, as if it landed later
+    function bit end_frame();
+      int after;
+      int total;
+      bit short_tail;
+      bit fits;
+      if (frame_tokens.size() == 0) return 1;
+      foreach (pool[n]) begin
+        after = take_from(pool[n]);
+        if (after >= 0) keep(after, landed[n]);
+        if (writing && !landed[n]) begin
+          after = take_from(saturate(pool[n] + adding));
+          if (after >= 0) keep(after, 1);
+        end
+      end
+      fits = next_pool.size() > 0;
+
+      // Go on after a mismatch from what the frame shows: a tail of fewer than 31 tokens empties the pool,
+      // otherwise the values held lose what the frame carried
+      if (!fits) begin
+        total = 0;
+        short_tail = 0;
+        foreach (frame_tokens[k]) begin
+          total += frame_tokens[k];
+          if (frame_tokens[k] < TAIL_TOKENS) short_tail = 1;
+        end
+        if (short_tail) begin
+          keep(0, 0);
+          if (writing) keep(0, 1);
+        end else begin
+          foreach (pool[n]) keep((pool[n] > total) ? pool[n] - total : 0, landed[n]);
+        end
+      end
+      commit();
+      frame_tokens.delete();
+      return fits;
+    endfunction
+
+    function void begin_write(int amount);
+      writing = 1;
+      adding = amount;
+    endfunction
+
+    // Close a write: done adds it where it has not landed yet, refused drops it, abandoned allows both; returns 0
+    // when a refused write had already reached the pool
+    function bit end_write(int outcome);
+      bit fits;
+      foreach (pool[n]) begin
+        if (landed[n]) begin
+          if (outcome != WRITE_REFUSED) keep(pool[n], 0);
+        end else begin
+          if (outcome != WRITE_DONE) keep(pool[n], 0);
+          if (outcome != WRITE_REFUSED) keep(saturate(pool[n] + adding), 0);
+        end
+      end
+      fits = next_pool.size() > 0;
+      if (!fits) begin
+        foreach (pool[n]) keep(pool[n], 0);
+      end
+      commit();
+      writing = 0;
+      adding = 0;
+      return fits;
+    endfunction
+
+    // Settle on a value read while no tail leaves; returns 0 when the value is not one the model holds
+    function bit settle(int value);
+      bit found;
+      found = 0;
+      foreach (pool[n]) begin
+        if (pool[n] == value) found = 1;
+      end
+      pool = '{value};
+      landed = '{0};
+      return found;
+    endfunction
+
+    function bit holds_only(int value);
+      return pool.size() == 1 && pool[0] == value;
+    endfunction
+
+    function string describe();
+      int low;
+      int high;
+      if (pool.size() == 1) return $sformatf("%h", 16'(pool[0]));
+      low = pool[0];
+      high = pool[0];
+      foreach (pool[n]) begin
+        if (pool[n] < low) low = pool[n];
+        if (pool[n] > high) high = pool[n];
+      end
+      return $sformatf("one of %0d values from %h to %h", pool.size(), 16'(low), 16'(high));
+    endfunction
+
+    function string frame_text();
+      string text;
+      text = "";
+      foreach (frame_tokens[k]) text = (k == 0) ? $sformatf("%0d", frame_tokens[k]) :
+                                                   $sformatf("%s and %0d", text, frame_tokens[k]);
+      return text;
+    endfunction
+  endclass
+
 endpackage

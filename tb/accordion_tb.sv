@@ -189,9 +189,7 @@ module accordion_tb;
   longint vault_packets [8];
 
   // Return tokens
-  int token_pool;
-  int token_in_flight;
-  bit token_applied;
+  token_model token_pool;
 
   // Shadow of the APB registers
   logic [31:0] ctrl_value;
@@ -202,6 +200,7 @@ module accordion_tb;
   // Measurement windows
   bit window_on;
   bit window_full_required;
+  bit window_two_tails;
   longint window_cycles;
   longint window_lanes;
   longint window_frames;
@@ -334,7 +333,7 @@ module accordion_tb;
     withheld = 0;
     flits_left = 0;
     expected_sequence = 16'h0;
-    token_pool = 0;
+    token_pool.reset();
     frames_since_reset = 0;
     packets_since_reset = 0;
     backlog_left = 0;
@@ -526,6 +525,7 @@ module accordion_tb;
       else credit_due.push_back(cycle + credit_delay);
       for (int j = 0; j < lanes; j++) starts += take_flit(frame_data[128 * j +: 128]);
       if (starts > 2) fail($sformatf("%0d packets start in one frame", starts));
+      check_frame_tokens();
       frames_sent++;
       frames_since_reset++;
       last_frame_cycle = cycle;
@@ -551,6 +551,19 @@ module accordion_tb;
         fail($sformatf("no frame while %0d packets wait and credits are free", backlog_left));
       end
     end
+  endfunction
+
+  // The tails of one frame take their tokens from the pool in lane order
+  function automatic void check_frame_tokens();
+    int tails;
+    string carried;
+    string expected;
+    tails = token_pool.frame_tokens.size();
+    carried = token_pool.frame_text();
+    expected = token_pool.describe();
+    if (!token_pool.end_frame()) fail($sformatf("frame tails carry %s tokens, but the pool holds %s", carried,
+                                                expected));
+    if (window_two_tails && tails != 2) fail($sformatf("frame of %0d tails where every frame must carry two", tails));
   endfunction
 
   // Take one FLIT in link order; returns 1 for a packet start
@@ -656,7 +669,7 @@ module accordion_tb;
     end
     expected_sequence = tail[15:0] + 16'd1;
     if (tail[31:21] != 0) fail($sformatf("vault %0d tag %0d: tail bits 31:21 are %h", vault, received.tag, tail[31:21]));
-    check_tokens(int'(tail[20:16]));
+    token_pool.tail(int'(tail[20:16]));
     crc = packet_crc(header, received.data, packet_length, tail[31:0]);
     if (crc !== tail[63:32]) begin
       fail($sformatf("vault %0d tag %0d length %0d: CRC %h, expected %h", vault, received.tag, packet_length,
@@ -694,24 +707,6 @@ module accordion_tb;
       backlog_left--;
       backlog_order++;
       vault_backlog_done[vault] = backlog_order;
-    end
-  endfunction
-
-  // Each tail carries min(pool, 31); a TOKENS write in flight may or may not have reached the pool
-  function automatic void check_tokens(int tokens);
-    int without_write;
-    int with_write;
-    without_write = (token_pool < 31) ? token_pool : 31;
-    with_write = (token_pool + token_in_flight < 31) ? token_pool + token_in_flight : 31;
-    if (tokens == without_write) begin
-      token_pool -= tokens;
-    end else if (token_in_flight > 0 && !token_applied && tokens == with_write) begin
-      token_pool = token_pool + token_in_flight - tokens;
-      token_applied = 1;
-    end else begin
-      fail($sformatf("tail carries %0d tokens, expected %0d (pool %0d, %0d being added)", tokens, without_write,
-                     token_pool, token_in_flight));
-      token_pool = (token_pool > tokens) ? token_pool - tokens : 0;
     end
   endfunction
 
@@ -788,17 +783,12 @@ module accordion_tb;
   task automatic apb_store(input logic [11:0] addr, input logic [31:0] wdata, output bit slverr);
     logic [31:0] rdata;
     int waits;
-    if (addr == ADDR_TOKENS) begin
-      token_in_flight = int'(wdata[15:0]);
-      token_applied = 0;
-    end
+    int outcome;
+    if (addr == ADDR_TOKENS) token_pool.begin_write(int'(wdata[15:0]));
     apb_access(1, addr, wdata, 0, rdata, slverr, waits);
     if (addr == ADDR_TOKENS) begin
-      if (slverr && token_applied) fail("a TOKENS write ended with apb_slverr but its tokens reached the pool");
-      if (!slverr && !token_applied && waits >= 0) token_pool = (token_pool + token_in_flight > 16'hffff) ? 16'hffff :
-                                                               token_pool + token_in_flight;
-      token_in_flight = 0;
-      token_applied = 0;
+      outcome = (waits < 0) ? WRITE_ABANDONED : (slverr ? WRITE_REFUSED : WRITE_DONE);
+      if (!token_pool.end_write(outcome)) fail("a TOKENS write ended with apb_slverr but its tokens reached the pool");
     end
     if (waits >= 0 && !slverr) note_config_write(addr, wdata);
   endtask
@@ -826,6 +816,18 @@ module accordion_tb;
     bit slverr;
     apb_store(addr, wdata, slverr);
     if (slverr) fail($sformatf("write of %s (%h) ends with apb_slverr", what, addr));
+  endtask
+
+  // Read TOKENS while no tail leaves, and settle the model's pool on the value read
+  task automatic expect_pool(input string what);
+    logic [31:0] rdata;
+    bit slverr;
+    string expected;
+    expected = token_pool.describe();
+    apb_read(ADDR_TOKENS, rdata, slverr);
+    if (slverr) fail($sformatf("read of %s ends with apb_slverr", what));
+    else if (!token_pool.settle(int'(rdata[15:0]))) fail($sformatf("%s reads %h, expected %s", what, rdata[15:0],
+                                                                   expected));
   endtask
 
   // Return credits from the link controller now
@@ -1002,7 +1004,7 @@ module accordion_tb;
     if (credit_due.size() == 0 && !credit_hold) begin
       expect_read(ADDR_CREDITS, 32'(credits), 32'hff, "CREDITS at the end");
     end
-    expect_read(ADDR_TOKENS, 32'(token_pool), 32'hffff, "TOKENS at the end");
+    expect_pool("TOKENS at the end");
     check_counters("at the end");
     wait_cycles(100);
     if (pending_responses() != 0 || flits_left != 0) fail("packets are missing at the end");
@@ -1237,7 +1239,7 @@ module accordion_tb;
     stop_generators();
     wait_drained(4000, "reset_apb drain");
     check_counters("after the APB reset");
-    expect_read(ADDR_TOKENS, 32'(token_pool), 32'hffff, "TOKENS after the APB reset");
+    expect_pool("TOKENS after the APB reset");
 
     // Restore the configuration, enable first
     expect_write(ADDR_CTRL, 32'h1, "CTRL");
@@ -1352,7 +1354,7 @@ module accordion_tb;
     stop_generators();
     wait_drained(4000, "apb traffic drain");
     check_counters("after traffic");
-    expect_read(ADDR_TOKENS, 32'(token_pool), 32'hffff, "TOKENS after traffic");
+    expect_pool("TOKENS after traffic");
     clear_counters();
     check_counters("after clearing");
 
@@ -1541,7 +1543,43 @@ module accordion_tb;
     generator(1, 1, 1, 8, 8, 0, 20);
     generator(2, 1, 2, 5, 8, 0, 20);
     wait_drained(4000, "mixed runs");
+    tokens_at_limit();
     final_checks();
+  endtask
+
+  // Fill the token pool, then add to it during a stream of 2-FLIT packets, so that each write lands in a cycle in
+  // which two tails leave and the sum passes 16 bits; the tail that empties the pool then shows what it held
+  task automatic tokens_at_limit();
+    int waited;
+    add_tokens(16'hffff);
+    expect_pool("TOKENS after filling the pool");
+    add_tokens(16'h1234);
+    expect_pool("TOKENS after a write to a full pool");
+    for (int v = 0; v < 4; v++) generator(v, 1, 1, 1, 1, 0, -1);
+    wait_cycles(100);
+    window_on = 1;
+    window_full_required = 1;
+    window_two_tails = 1;
+    for (int n = 0; n < 4; n++) begin
+      add_tokens(16'hffff);
+      note($sformatf("TOKENS write of ffff in a stream of two tails a frame, pool %s", token_pool.describe()));
+      wait_cycles(rng.range(5, 40));
+    end
+    window_on = 0;
+    window_full_required = 0;
+    window_two_tails = 0;
+
+    // Let the tails empty the pool; every value the model holds leaves a remainder of one in its last tail
+    waited = 0;
+    while (!token_pool.holds_only(0) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!token_pool.holds_only(0)) fail($sformatf("the pool did not empty within 3000 cycles, it holds %s",
+                                                   token_pool.describe()));
+    else note($sformatf("pool emptied by the tails %0d cycles after the last write", waited));
+    stop_generators();
+    wait_drained(4000, "token stream");
   endtask
 
   // Back-to-back beats through drain collisions and a full slot table
@@ -1920,10 +1958,9 @@ module accordion_tb;
     frames_sent = 0;
     lanes_sent = 0;
     packets_received = 0;
-    token_in_flight = 0;
-    token_applied = 0;
     window_on = 0;
     window_full_required = 0;
+    window_two_tails = 0;
     window_cycles = 0;
     window_lanes = 0;
     window_frames = 0;
@@ -1949,6 +1986,7 @@ module accordion_tb;
     void'($value$plusargs("trace=%d", trace_vault));
     rng = new(seed);
     for (int v = 0; v < 8; v++) models[v] = new(v);
+    token_pool = new();
     main_reset_state();
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
     case (test_name)
