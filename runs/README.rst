@@ -130,6 +130,10 @@ Function runs
    partition, "bench, coverage, mutants", 12:00 (R5 sign-off), "PASS, bench 12 of 12 items through the top's testbench", "link 722.1 Gb/s, header latency 12 sampled edges"
    top, "bench, coverage, mutants", 12:50, "PASS with the run ``+test=slots`` added and the errors and apb runs extended: bench 14 of 14 items, coverage 3 of 3, mutants 2 of 2 in 868 s", "one survivor, 24"
    partition, "bench, coverage, mutants", 12:57, "PASS with the same testbench: bench 13 of 13 items, coverage 3 of 3, mutants 2 of 2 in 352 s", "one survivor, 7"
+   partition, "bench, coverage, mutants", 15:35, "PASS at 56 slots (commit ef7d79c): bench 13 of 13, coverage 3 of 3, mutants 2 of 2 in 388 s", "link 722.1 Gb/s, 8,390 cycles, latency 13; survivor 7"
+   top, "bench, coverage, mutants", 15:35, "PASS at 56 slots with the landing stages (commit ef7d79c): bench 14 of 14, coverage 3 of 3, mutants 2 of 2 in 997 s", "survivors 17, 22 and 24"
+   top, "bench, mutants", 17:10, "PASS with the token pool run (commit 19d4bad): mutants 28 of 30 caught, control 20 of 20", "survivors 22 and 24"
+   partition, whole sign-off, 16:30, "26 checks pass on commit 8b5d637; record failed only on its own open item, removed since", "setup +4.72 ps, hold +8.59 ps, power 40.9 mW, 28,722 cells synthesized"
 
 The partition has no testbench of its own and is tested in place in the top's testbench. The
 first mutant runs left the survivors below. The run ``+test=slots`` (every slot table filled and
@@ -137,6 +141,14 @@ wrapped, rule e at several pointer positions on every vault) and the extended er
 caught all but two of them. Mutant 24 is equivalent, because vault 3's number already has bit 0
 set. Mutant 7 changes a loop iteration that acts only when the bank read is empty, when no buffer
 column is written, so no port shows it. Both are listed as weaknesses in the testbench notes.
+
+Survivors of the runs at 56 slots: partition 7 as below; top 17 (``tail_sealer.v`` line 59, bit 16
+of the token pool's sum for two tails stuck at 0), caught since by the token pool part of
+``short_packets``; top 22 (``lane_landing.v`` line 20, bit 5 of the reset value of
+``u_landing_column1.grant_sent`` inverted), which changes nothing at the ports, as the testbench
+notes explain; and top 24, equivalent as below.
+
+The first mutant runs, at 48 slots, left the survivors of the table below.
 
 .. csv-table::
    :header: Level, Mutant, Change
