@@ -172,7 +172,8 @@ puts "place: $registered_ports ports registered beside their pins"
 #
 # An input whose net reaches a gate, rather than a register, clock gate or buffer, gets a buffer
 # of its own beside its pin, so that the outside sees one known load or driver. The buffer joins
-# the strip region that covers its pin. The clock ports are left to the tree.
+# the strip region that covers its pin, and is kept from repair, which otherwise removes it as a
+# buffer that does not pay. The clock ports are left to the tree.
 proc is_port_stage {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[is_flop $inst] || [regexp {^(ICG|BUF|INV|TIE)} $master] || [[$inst getMaster] isBlock]}]
@@ -193,8 +194,9 @@ foreach bterm [$block getBTerms] {
   if {!$meets_logic} {
     continue
   }
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [sta::db_net_to_sta $net] \
-    -buffer_name port_buffer -net_name port_buffer]]
+  set port_buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [sta::db_net_to_sta $net] \
+    -buffer_name port_buffer -net_name port_buffer]
+  set buffer [sta::sta_to_db_inst $port_buffer]
   set y [pin_y $bterm]
   dict for {group edges} $group_edges {
     lassign $edges low high
@@ -203,6 +205,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   $buffer setLocation [expr {round(($core_margin + 1.0) * $dbu)}] $y
+  set_dont_touch $port_buffer
   incr port_buffers
 }
 puts "place: $port_buffers inputs that meet logic get a buffer beside their pin"
