@@ -172,8 +172,9 @@ puts "place: $registered_ports ports registered beside their pins"
 #
 # An input whose net reaches a gate, rather than a register, clock gate or buffer, gets a buffer
 # of its own beside its pin, so that the outside sees one known load or driver. The buffer joins
-# the strip region that covers its pin, and is kept from repair, which otherwise removes it as a
-# buffer that does not pay. The clock ports are left to the tree.
+# the strip region that covers its pin. The clock ports are left to the tree. Setup repair may
+# still remove such a buffer as one that does not pay. Kept from repair (run L17), the buffers left
+# 14 violations in the final stage's incremental route, so they are not kept.
 proc is_port_stage {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[is_flop $inst] || [regexp {^(ICG|BUF|INV|TIE)} $master] || [[$inst getMaster] isBlock]}]
@@ -205,7 +206,6 @@ foreach bterm [$block getBTerms] {
     }
   }
   $buffer setLocation [expr {round(($core_margin + 1.0) * $dbu)}] $y
-  set_dont_touch $port_buffer
   incr port_buffers
 }
 puts "place: $port_buffers inputs that meet logic get a buffer beside their pin"
