@@ -582,13 +582,13 @@ just below it, at most 366 um of drop, and ORs its own granted lanes there.
 The three merged buses, 1,536 wires, run west along the band to the merge
 register in the next cycle, about 450 um from column 3.
 
-Hold at the fast corner is the risk on these hops, because the two ends sit
-on different trees. A hop needs more delay than the skew between its ends plus
-8 ps of uncertainty. About 5,600 hop bits cross between the levels (534 out of
-and about 160 into each partition). If each took two buffers of 0.073 um²
-(``BUFx2``, because the smaller hold cells are not used), they would add about
-820 um², 1.5% of the estimated 55,000 um² of cells, against a limit of 7%.
-The fraction is to be measured after hold repair on the flat design.
+Hold is the risk on these hops, because the two ends sit on different trees,
+each about 500 ps long, and 5% OCV on both takes most of the margin. About
+5,600 hop bits cross between the levels (534 out of and about 160 into each
+partition), and the FLIT drops from the bottom row have almost no wire. Hold
+repair pads each drop at its landing end. On the routed design the hold
+buffers take 6.2% of the assembled block's cell area, against a limit of 7%,
+and 19% of the top's own cells.
 
 Budgets
 =======
