@@ -56,7 +56,7 @@ SDC_$(PARTITION) ?= constraints/$(PARTITION)/flow.sdc
 SDC_$(TOP) ?= constraints/$(TOP)/flow.sdc
 STAGES_$(PARTITION) := floorplan place clock groute route
 
-# Folders from which the constraints source helpers
+# Folders from which the constraints source shared procedures
 SDC_INCLUDE_DIRS := /opt/signoff
 
 CI_STEPS :=

@@ -112,7 +112,7 @@ var
   link_sequence: sequence_t;
   link_tokens_owed: pool_t;
 
--- slot helpers
+-- slot functions
 
 function open_slot_exists(v: vault_t; t: tag_t): boolean;
 begin
