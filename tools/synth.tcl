@@ -36,7 +36,7 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 
-# Read the constraints, which may source helpers from the folders given
+# Read the constraints, which may source procedures from the folders given
 set sdc_options {}
 foreach folder $::env(SYNTH_SDC_DIRS) {
   lappend sdc_options -read_dir $folder
