@@ -103,6 +103,7 @@ marked (s). A dash means that the run did not reach or did not record the figure
    L14, top, 2026-12-21 16:05, final, +5.7, 0, +6.5, -, 0, -, -
    L15, top, 2026-12-21 16:12, final, +5.7, 0, +8.8, -, 0, "7,865.5", "58,718"
    L16, top, 2026-12-21 16:47, final, -11.2, -250, +9.1, -, 0, -, -
+   L17, top, 2026-12-21 17:40, "final (failed in extraction)", -28.5 (place), -, -, -, 14, -, -
 
 Rows S1 to S4 are the partition at 56 slots, described in ``vault_partition-slots-56.rst``,
 rows L1 to L10 the top with its landing stages, described in ``accordion_rsp-landing-stages.rst``,

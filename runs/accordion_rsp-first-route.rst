@@ -43,6 +43,7 @@ than 10 ps early delay buffers of about 14 ps (L15): 2 or 3 a pin, and 97 cells 
    L14, M9 straps 1 um in, -30.9, +3.2, 0, +5.7 / +6.5
    L15, partition pins padded on the extracted wires, -30.9, +3.2, 0, +5.7 / +8.8
    L16, input buffers; reset chain nets renamed, -42.9, -, 0, -11.2 / +9.1
+   L17, input buffers kept from repair, -28.5, -, 14 (final stage), failed in extraction
 
 Input buffers
 -------------
@@ -52,6 +53,11 @@ of the ready reset chain, which had the names of their own buffers. L16 gives th
 reach a gate a buffer beside their pin and names the nets apart. It routed with no violations and
 ended at -11.2 ps setup on the vault4 data inputs into their port registers, each behind up to
 nine hold buffers, and +9.1 ps hold. Placement was -42.9 ps on the scheduler's start decision.
+
+Sign-off of L16 still found 61 ports meeting logic, because setup repair had removed the new
+buffers again. L17 kept them from repair: it placed at -28.5 ps, but the final stage's
+incremental route left 14 violations, and extraction refused the layout (21 faults). The buffers
+are left to repair again, as in L16, and the ports stand as an open item.
 
 Checks of the assembled block on L15
 ------------------------------------
