@@ -91,11 +91,18 @@ set_max_delay -ignore_clock_latency 709 -from [get_ports rst_n] -to [get_pins va
 # Bound the other paths of apb_rst_n by one apb_clk period, for the same reason
 set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]
 
-# Leave out hold from rst_n, because its release reaches the logic only through the synchroniser
-set_false_path -hold -from [get_ports rst_n]
+# Delay both resets into their synchronisers' clears by the skew limit and the hold uncertainty. In
+# the shift mode the tester releases each reset at the mean clock arrival, and a synchroniser clocked
+# later needs that much more delay for removal (-80.6 ps, run L16). No register is clocked more than
+# the 120 ps skew limit after the mean arrival, so hold repair can pad these paths once, for every
+# corner and placement.
+set_min_delay -ignore_clock_latency 128 -from [get_ports rst_n] -to [get_pins u_main_reset_sync.*/RESETN]
+set_min_delay -ignore_clock_latency 128 -from [get_ports apb_rst_n] -to [get_pins u_apb_reset_sync.*/RESETN]
 
-# Leave out hold from apb_rst_n, because its release reaches the logic only through the synchroniser
-set_false_path -hold -from [get_ports apb_rst_n]
+# Leave out hold from rst_n and apb_rst_n into every other register, because their release reaches
+# the logic only through the synchronisers
+set reset_ends [get_pins [lsearch -all -inline -not -glob [lmap pin [all_registers -data_pins] { get_full_name $pin }] *_reset_sync.*]]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}] -to $reset_ends
 
 # Clock crossings
 # Bound configuration and access data from apb_clk by two clk periods. It is held stable behind a request,
