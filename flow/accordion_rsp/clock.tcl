@@ -183,9 +183,13 @@ report_tree $build_dir/reports/clock_tree.txt
 report_timing_summary $build_dir/reports/clock_tree_timing.txt $build_dir/reports/clock_tree_paths.txt
 
 # Repair setup, then hold at both corners, and legalize
-repair_timing -setup
+#
+# The drops stay held here. On placement parasitics their hold misses by 34 ps on average, and
+# the 10,447 buffers that repair gave them stood up to 75 ps beyond need once their relays and
+# routes were known (run L18). Global route repairs their hold instead.
+repair_timing -setup -skip_buffer_removal
 set area_before_hold [cell_area]
-repair_hold_with_drops $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set hold_share [expr {100.0 * ([cell_area] - $area_before_hold) / [cell_area]}]
 puts [format "clock: hold repair added %.1f%% of the cell area" $hold_share]
 detailed_placement

@@ -81,7 +81,7 @@ if {$routed_wns < 0 || $routed_hold_wns < 3 || [llength $early_pins] > 0} {
     puts "finish: [get_full_name $pin] takes $count delay buffers"
   }
   set routed_setup_margin 5
-  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -setup -setup_margin $routed_setup_margin -skip_buffer_removal
   repair_hold_with_drops 6
   detailed_placement
 
@@ -125,9 +125,7 @@ if {$routed_wns < 0 || $routed_hold_wns < 3 || [llength $early_pins] > 0} {
   global_connect
   check_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/finish_congestion.rpt
-  detailed_route -output_drc $build_dir/reports/final_drc.rpt \
-    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-  report_router_markers $build_dir/reports/final_drc.rpt $build_dir/reports/final_violations.txt
+  route_in_detail $build_dir/reports/final_drc.rpt $build_dir/reports/final_violations.txt
 } else {
   puts [format "finish: the route meets timing (setup %.1f ps, hold %.1f ps) and is kept" $routed_wns $routed_hold_wns]
   report_router_markers $build_dir/reports/route_drc.rpt $build_dir/reports/final_violations.txt

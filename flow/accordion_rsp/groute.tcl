@@ -94,7 +94,7 @@ global_route -start_incremental
 repair_design
 set area_before_hold [cell_area]
 repair_hold_with_drops $hold_margin
-repair_timing -setup -few_cells
+repair_timing -setup -few_cells -skip_buffer_removal
 repair_hold_with_drops $hold_margin
 set hold_share [expr {100.0 * ([cell_area] - $area_before_hold) / [cell_area]}]
 puts [format "groute: hold repair added %.1f%% of the cell area" $hold_share]

@@ -172,9 +172,11 @@ puts "place: $registered_ports ports registered beside their pins"
 #
 # An input whose net reaches a gate, rather than a register, clock gate or buffer, gets a buffer
 # of its own beside its pin, so that the outside sees one known load or driver. The buffer joins
-# the strip region that covers its pin. The clock ports are left to the tree. Setup repair may
-# still remove such a buffer as one that does not pay. Kept from repair (run L17), the buffers left
-# 14 violations in the final stage's incremental route, so they are not kept.
+# the strip region that covers its pin. The clock ports are left to the tree. Every setup repair
+# runs with -skip_buffer_removal, yet the design repair still takes most of these buffers out as
+# not paying for themselves, and 60 ports were left without one (run L20). Kept with dont_touch,
+# they left 14 router violations in the final stage (run L17), and another placement filled the
+# mouth of the first channel to 140% of its tracks (run L23).
 proc is_port_stage {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[is_flop $inst] || [regexp {^(ICG|BUF|INV|TIE)} $master] || [[$inst getMaster] isBlock]}]
@@ -447,6 +449,109 @@ dict for {column members} $column_rank {
   puts [format "place: column %d landing holds %d cells at y %.3f to %.3f um" $column [llength $landing_members] \
     [expr {$region_south / double($dbu)}] [expr {$region_north / double($dbu)}]]
 }
+
+# Relay the long drops
+#
+# Over 345 um and more of M5 and M7 a drop reached 0.66 ns of slew at the slow corner (run L16)
+# against the 0.32 ns limit, with 17 ps at the partition's pin, so the wire alone sets it. Drops of
+# up to 190 um stayed under 0.29 ns. A drop longer than relay_reach therefore gets a relay in the
+# rows below a partition of its column, the lowest that its driver reaches, until the rest is
+# within reach. The relays of one partition share relay_rows rows, every other row, in the order
+# of their pins, so that their via stacks stand apart as the hop registers' do.
+set relay_reach 200.0
+set relay_rows 8
+set relay_cell BUFx6f_ASAP7_75t_L
+set relay_width [expr {[[$db findMaster $relay_cell] getWidth] / double($dbu)}]
+set relay_gaps [dict create]
+dict for {name position} $partition_grid {
+  lassign $position column row
+  set bottom [[[$block findInst $name] getBBox] yMin]
+  dict lappend relay_gaps $column [list $bottom $name]
+}
+proc drop_partition_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  error "place: drop [$net getName] reaches no partition"
+}
+set relays {}
+set relay_slots [dict create]
+set relay_nets {}
+foreach drop $drop_nets {
+  set net [sta::sta_to_db_net $drop]
+  set partition_pin [drop_partition_pin $net]
+  set outward [$partition_pin isOutputSignal]
+  set source_name [[$partition_pin getInst] getName]
+  set column [lindex [dict get $partition_grid $source_name] 0]
+  set pin_x [[$partition_pin getBBox] xCenter]
+  set upper_y [[[$partition_pin getInst] getBBox] yMin]
+  set landing_y $upper_y
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $partition_pin} {
+      set landing_y [expr {min($landing_y, [lindex [[$iterm getInst] getLocation] 1])}]
+    }
+  }
+
+  # Walk down from the partition. A relay on an output drives the rest of the drop below it,
+  # and one on an input drives the part above it.
+  set upper_pin [get_pins "[[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName]"]
+  while {($upper_y - $landing_y) / double($dbu) > $relay_reach} {
+    set chosen ""
+    foreach gap [lsort -integer -index 0 [dict get $relay_gaps $column]] {
+      lassign $gap bottom name
+      if {$bottom <= $upper_y && ($upper_y - $bottom) / double($dbu) <= $relay_reach && $bottom > $landing_y} {
+        set chosen $gap
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "place: no rows within $relay_reach um below [$net getName] at y [expr {$upper_y / double($dbu)}] um"
+    }
+    lassign $chosen bottom gap_name
+    set key "$gap_name $source_name"
+    set slot [expr {[dict exists $relay_slots $key] ? [dict get $relay_slots $key] : 0}]
+    dict set relay_slots $key [expr {$slot + 1}]
+    set sources_here [lsearch -all -inline -glob [dict keys $relay_slots] "$gap_name *"]
+    set block_index [lsearch -exact $sources_here $key]
+    set top_row [expr {int(floor(($bottom / double($dbu) - $partition_halo - $core_margin) / $row_height)) - 1}]
+    set row [expr {$top_row - 2 * $relay_rows * $block_index - 2 * ($slot % $relay_rows)}]
+    set y [expr {round(($core_margin + $row_height * $row) * $dbu)}]
+    set x [expr {round(($core_margin + $site_width * round(($pin_x / double($dbu) - $relay_width / 2 - $core_margin) / $site_width)) * $dbu)}]
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$outward} {
+      set relay [sta::sta_to_db_inst [insert_buffer -buffer_cell $relay_cell -net $drop \
+        -location $location -buffer_name relay -net_name relay]]
+      set drop [sta::db_net_to_sta [[$relay findITerm Y] getNet]]
+      lappend relay_nets $drop
+    } else {
+      set relay [sta::sta_to_db_inst [insert_buffer -buffer_cell $relay_cell -load_pins $upper_pin \
+        -location $location -buffer_name relay -net_name relay]]
+      set upper_pin [get_pins "[$relay getName]/A"]
+      lappend relay_nets [sta::db_net_to_sta [[$relay findITerm Y] getNet]]
+    }
+    $relay setLocation $x $y
+    $relay setOrient [row_orient $x $y]
+    $relay setPlacementStatus FIRM
+    lappend relays $relay
+    set upper_y $bottom
+  }
+}
+
+# Hold every net of a relayed drop, on both sides of each relay, whichever side kept the old name
+foreach relay $relays {
+  foreach pin {A Y} {
+    lappend relay_nets [sta::db_net_to_sta [[$relay findITerm $pin] getNet]]
+  }
+}
+set drop_nets [lsort -unique [concat $drop_nets $relay_nets]]
+set_dont_touch [get_cells [lmap relay $relays { $relay getName }]]
+puts "place: [llength $relays] relays on the drops longer than $relay_reach um"
+dict for {key count} $relay_slots {
+  puts "place: $count relays of [lindex $key 1] below [lindex $key 0]"
+}
+
 set_dont_touch $drop_nets
 set landing_buffers [lmap net $drop_nets {
   set found ""
@@ -652,9 +757,9 @@ puts "scan: [llength $clk_flops] clk flops and [llength $apb_flops] apb_clk flop
 scan_stitch [chain_ports in $scan_clk_chains] [chain_ports out $scan_clk_chains] $scan_band $clk_flops
 scan_stitch [chain_ports in $scan_apb_chains] [chain_ports out $scan_apb_chains] $scan_band $apb_flops
 
-# Let the landing buffers, the hop registers and the reset chain step clear of the taps when
-# legalized
-foreach buffer [concat $landing_buffers $reset_chain $hop_placed] {
+# Let the landing buffers, the hop registers, the relays and the reset chain step clear of the
+# taps when legalized
+foreach buffer [concat $landing_buffers $reset_chain $hop_placed $relays] {
   $buffer setPlacementStatus PLACED
 }
 
@@ -674,7 +779,7 @@ report_timing_summary $build_dir/reports/place_repair_design_timing.txt $build_d
 #
 # The top's cells take about 2% of its core, so area is priced low against period.
 price_area 20
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -32,9 +32,7 @@ check_placement
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt
 
 # Route in detail
-detailed_route -output_drc $build_dir/reports/route_drc.rpt \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-report_router_markers $build_dir/reports/route_drc.rpt $build_dir/reports/route_violations.txt
+route_in_detail $build_dir/reports/route_drc.rpt $build_dir/reports/route_violations.txt
 
 # Write the layout before extraction, which drops the router's patches
 write_stage route

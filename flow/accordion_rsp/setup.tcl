@@ -60,13 +60,13 @@ set packer_modules {u_frame_scheduler.* u_tail_sealer.* u_credit_counter.*}
 
 # Hold repair on the drops
 #
-# The nets from the partitions' south edges down to their landings are kept from setup repair,
-# which would buffer them through the channels. Hold repair must still pad them at their
-# landing end, so they are released around it.
+# The nets from the partitions' south edges down to their landings, and the relays' nets along
+# them, are kept from setup repair, which would buffer them through the channels. Hold repair
+# must still pad them at their landing end, so they are released around it.
 proc repair_hold_with_drops {margin} {
   set drops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && ![string match relay* [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -80,4 +80,19 @@ proc repair_hold_with_drops {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_touch $drops
   puts "hold: [llength $drops] drops released for hold repair"
+}
+
+# Route in detail, and route again from the wires left while violations remain
+#
+# An incremental route after repair left 14 violations after its last round (run L17), and the
+# router reports that a further call goes on from the wires it left.
+proc route_in_detail {drc_file violations_file} {
+  global min_layer max_layer
+  set violations -1
+  for {set call 1} {$call <= 5 && $violations != 0} {incr call} {
+    detailed_route -output_drc $drc_file -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+    set violations [report_router_markers $drc_file $violations_file]
+    puts "route: call $call of the detailed router leaves $violations violations"
+  }
+  return $violations
 }
