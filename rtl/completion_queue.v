@@ -83,13 +83,34 @@ module completion_queue #(
   end
 
   // Hazards
+`ifndef SYNTHESIS
+  // Check only once a reset has been held for four edges, because the state
+  // before it is unknown and the reset pipelines start from that state too
+  reg [1:0] reset_edges;
+  reg       reset_seen;
+
+  initial begin
+    reset_edges = 2'd0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(enqueue && occupancy == CAPACITY))
         else $error("completion_queue: overflow");
       assert ({4'd0, dequeue} <= occupancy)
         else $error("completion_queue: dequeue beyond the entries held");
     end
   end
+`endif
 
 endmodule

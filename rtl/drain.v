@@ -329,8 +329,28 @@ module drain #(
   end
 
   // Hazards
+`ifndef SYNTHESIS
+  // Check only once a reset has been held for four edges, because the state
+  // before it is unknown and the reset pipelines start from that state too
+  reg [1:0] reset_edges;
+  reg       reset_seen;
+
+  initial begin
+    reset_edges = 2'd0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ({1'b0, reserved} + {1'b0, reserve_head} + {1'b0, reserve_back} <= {1'b0, BUFFER_FLITS[4:0]} + {3'd0, pop_count})
         else $error("drain: packet announced without space in the prefetch buffer");
       assert ({2'd0, pop_count} <= reserved)
@@ -341,5 +361,6 @@ module drain #(
         else $error("drain: slot completed twice");
     end
   end
+`endif
 
 endmodule

@@ -398,11 +398,32 @@ module ingest_pipeline #(
   assign bank_write_data = update_data;
 
   // Hazards
+`ifndef SYNTHESIS
+  // Check only once a reset has been held for four edges, because the state
+  // before it is unknown and the reset pipelines start from that state too
+  reg [1:0] reset_edges;
+  reg       reset_seen;
+
+  initial begin
+    reset_edges = 2'd0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ($countones(resolved_onehot) <= 1)
         else $error("ingest_pipeline: tag matches more than one open slot");
     end
   end
+`endif
 
 endmodule

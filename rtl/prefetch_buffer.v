@@ -163,13 +163,34 @@ module prefetch_buffer (
       held <= held + {2'd0, written} - {2'd0, pop_count};
   end
 
+`ifndef SYNTHESIS
+  // Check only once a reset has been held for four edges, because the state
+  // before it is unknown and the reset pipelines start from that state too
+  reg [1:0] reset_edges;
+  reg       reset_seen;
+
+  initial begin
+    reset_edges = 2'd0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ({2'd0, pop_count} <= held)
         else $error("prefetch_buffer: lane requested with no FLIT in the buffer");
       assert ({1'b0, held} + {3'd0, written} - {3'd0, pop_count} <= 6'd24)
         else $error("prefetch_buffer: buffer overflow");
     end
   end
+`endif
 
 endmodule

@@ -156,8 +156,28 @@ module slot_table #(
   end
 
   // Hazards
+`ifndef SYNTHESIS
+  // Check only once a reset has been held for four edges, because the state
+  // before it is unknown and the reset pipelines start from that state too
+  reg [1:0] reset_edges;
+  reg       reset_seen;
+
+  initial begin
+    reset_edges = 2'd0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges == 2'd3)
+      reset_seen <= 1'b1;
+    else
+      reset_edges <= reset_edges + 2'd1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(write_enable && write_allocates && |(written & (open_slots | closed_slots))))
         else $error("slot_table: allocation of a slot that is not free");
       assert (!(write_enable && !write_allocates && |(written & ~open_slots)))
@@ -168,5 +188,6 @@ module slot_table #(
         else $error("slot_table: allocation without a free slot");
     end
   end
+`endif
 
 endmodule
