@@ -49,6 +49,14 @@ from = ["rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "test_mode makes the reset synchronisers transparent, so the tester drives each reset as a plain input of its clock"
 
+# Scan joints into the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_vault*.scan_in"]
+modes = ["func"]
+reason = "the top's scan inputs and the joints between partition chains reach only the scan input of each partition's first chain flop, which scan_en, held at 0 in the functional mode, deselects; the shift mode times them on clk"
+
 # Main clock's reset state on the APB side
 [[crossing]]
 scheme = "reset"
@@ -86,10 +94,10 @@ reason = "registers are word aligned and the interface ignores the two low addre
 
 # Scan is stitched in layout
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_vault*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement. The partitions' scan inputs carry the chains between partitions, where the RTL ties them to 0; the partition's own proof with scan_en held at 0 shows that they then reach nothing, so they are held at the RTL's 0"
 
 # Outline frozen with the RTL: the rectangle around the 56-slot partitions, west edge 1.5 times
 # the north edge
