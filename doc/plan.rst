@@ -500,6 +500,15 @@ the events), so at most two buses, 1,066 wires, pass over ``u_vault6`` and
 ``u_vault7``. Over 140 um, M7 has 2,187 tracks, of which the supply straps
 take about 12%, so the buses use about 55% of the rest.
 
+Side by side at the least spacing, these drops carry about 0.34 fF/um, and a
+drop of 350 um or more reached 0.66 ns of slew against the 0.32 ns limit. No
+row stands over a partition, so a drop longer than 200 um gets a relay buffer
+in the rows below a partition of its column: vault 1's drops below
+``u_vault4``, vault 2's below ``u_vault5`` and ``u_vault7``, and vault 5's
+below ``u_vault7``, 2,148 relays in all. A drop or relayed segment still
+crosses a whole partition, 154 to 191 um, which leaves a few pins over the
+limit.
+
 Layers and power
 ----------------
 
@@ -586,9 +595,9 @@ Hold is the risk on these hops, because the two ends sit on different trees,
 each about 500 ps long, and 5% OCV on both takes most of the margin. About
 5,600 hop bits cross between the levels (534 out of and about 160 into each
 partition), and the FLIT drops from the bottom row have almost no wire. Hold
-repair pads each drop at its landing end. On the routed design the hold
-buffers take 6.2% of the assembled block's cell area, against a limit of 7%,
-and 19% of the top's own cells.
+repair pads each drop at its landing end, on global routes, once the relays
+and the routes are known. The runs record the hold buffers' share of the
+assembled block's cell area against the limit of 7%.
 
 Budgets
 =======

@@ -104,10 +104,22 @@ marked (s). A dash means that the run did not reach or did not record the figure
    L15, top, 2026-12-21 16:12, final, +5.7, 0, +8.8, -, 0, "7,865.5", "58,718"
    L16, top, 2026-12-21 16:47, final, -11.2, -250, +9.1, -, 0, -, -
    L17, top, 2026-12-21 17:40, "final (failed in extraction)", -28.5 (place), -, -, -, 14, -, -
+   L18, top (relays), 2026-12-21 20:04, "route (failed in extraction)", +3.9 (groute), 0 (groute), +6.0 (groute), -, 20, -, -
+   L19, top, 2026-12-21 20:18, route (stopped), -88.2 (groute), -465 (groute), +6.2 (groute), -, -, -, -
+   L20, top, 2026-12-21 20:25, final, +11.8, 0, +8.2, -, 0, -, "72,438"
+   L20 sign-off, top, 2026-12-21 20:45, "sign-off timing, electrical", +5.7 (sign-off), 0 (sign-off), +8.1 (sign-off), -, 0, -, -
+   L21, top, 2026-12-21 20:26, final, +6.8, 0, +8.1, -, 0, -, "70,968"
+   L21 sign-off, top, 2026-12-21 20:45, "sign-off timing, electrical", +22.7 (sign-off), 0 (sign-off), -5.7 (sign-off), -, 0, -, -
+   L22, top, 2026-12-21 21:00, route (failed), -296.7 (groute), "-1,231 (groute)", +6.0 (groute), 6.8% of the die, -, -, -
+   L23, top, 2026-12-21 21:03, route (stopped), -93.9 (groute), "-2,525 (groute)", +5.5 (groute), -, -, -, -
+   L24, top, 2026-12-21 21:25, final, +5.1, 0, +8.3, -, 0, -, -
+   L24 sign-off, top, 2026-12-21 21:40, "sign-off timing, electrical", -8.1 (sign-off), -315 (sign-off), +7.8 (sign-off), -, 0, -, -
 
 Rows S1 to S4 are the partition at 56 slots, described in ``vault_partition-slots-56.rst``,
 rows L1 to L10 the top with its landing stages, described in ``accordion_rsp-landing-stages.rst``,
-and rows L11 to L16 the top on the 56-slot partition, described in ``accordion_rsp-first-route.rst``.
+rows L11 to L16 the top on the 56-slot partition, described in ``accordion_rsp-first-route.rst``,
+and rows L18 to L24 the relays on the top's long drops and the reset removal, described in
+``accordion_rsp-relays-and-removal.rst``. L20 is the layout of commit ``fe752bb``.
 L2 to L10 ran on the 48-slot partition. The partition rows C0 and P0 ran the first flow scripts on
 the partition's RTL of 07:51. The
 sign-off rows ran the project's sign-off command on the final database of the run named. The top was
