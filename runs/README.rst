@@ -23,8 +23,9 @@ RTL freeze
 
 The RTL was frozen at commit ``d2ea527`` on 2026-12-21, after the runs S1 to S4 and L1 to L15. The
 outline at freeze is 142.56 x 142.56 um for the partition and 481.68 x 722.52 um for the top.
-``runs/signoff.csv`` holds the main figures of the partition's whole sign-off run on that RTL,
-written by the sign-off command with ``--record``.
+``runs/signoff.csv`` holds the main figures of both levels' whole sign-off runs, written by the
+sign-off command with ``--record``: the partition's on commit ``a831918`` and the top's on the
+layout of run L20 (``signoff-whole-runs.rst``).
 
 Layout runs
 -----------
@@ -113,6 +114,7 @@ marked (s). A dash means that the run did not reach or did not record the figure
    L22, top, 2026-12-21 21:00, route (failed), -296.7 (groute), "-1,231 (groute)", +6.0 (groute), 6.8% of the die, -, -, -
    L23, top, 2026-12-21 21:03, route (stopped), -93.9 (groute), "-2,525 (groute)", +5.5 (groute), -, -, -, -
    L24, top, 2026-12-21 21:25, final, +5.1, 0, +8.3, -, 0, -, -
+   L20 whole sign-off, top, 2026-12-21 23:21, whole sign-off, +5.7 (sign-off), 0 (sign-off), +8.1 (sign-off), -, 0, "9,308.9", "21,828 (s)"
    L24 sign-off, top, 2026-12-21 21:40, "sign-off timing, electrical", -8.1 (sign-off), -315 (sign-off), +7.8 (sign-off), -, 0, -, -
 
 Rows S1 to S4 are the partition at 56 slots, described in ``vault_partition-slots-56.rst``,
