@@ -38,8 +38,8 @@ L18's clock stage, on placement parasitics, gave the drops 10,447 hold buffers (
 34 ps on average over 2,590 ends). Once the relays and global routes were in, a vault 0 drop with
 three of these buffers met hold by 74.8 ps at the fast corner. From L19 on, the clock stage keeps
 the drops held and global route repairs their hold. The hold buffers' share of the top's cell
-area stayed about the same (8.2% at the clock stage and 21.2% at global route on L20, against
-11.2% and 12.2% on L18), because the relays speed up the drops that they cut.
+area did not fall: 8.2% at the clock stage and 21.2% at global route on L20, against 11.2% and
+12.2% on L18. The relays make the long drops faster, and global route pads them again.
 
 Removal at the reset synchronisers
 ----------------------------------
