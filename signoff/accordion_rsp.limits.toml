@@ -81,3 +81,9 @@ min = 722.0
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 481.68 x 722.52 um, west edge 1.5 times the north edge
+[[goal]]
+figure = "die_area_um2"
+min = 348023.4
+max = 348023.5

@@ -98,9 +98,3 @@ hold = { scan_en = 0, "u_vault*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement. The partitions' scan inputs carry the chains between partitions, where the RTL ties them to 0; the partition's own proof with scan_en held at 0 shows that they then reach nothing, so they are held at the RTL's 0"
-
-# Outline frozen with the RTL: the rectangle around the 56-slot partitions, west edge 1.5 times
-# the north edge
-[[goal]]
-figure = "die_area_um2"
-max = 348023.5

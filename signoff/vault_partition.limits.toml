@@ -29,3 +29,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline fixed at RTL freeze: 142.56 x 142.56 um, 63% utilization at 56 slots
+[[goal]]
+figure = "die_area_um2"
+min = 20323.3
+max = 20323.4

@@ -67,8 +67,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
-
-# Outline frozen with the RTL: the square die that 63% utilization gives at 56 slots
-[[goal]]
-figure = "die_area_um2"
-max = 20323.4
