@@ -72,10 +72,20 @@ if {$routed_wns < 0 || $routed_hold_wns < 3 || [llength $early_pins] > 0} {
   global_route -start_incremental
 
   # Bring the early partition pins onto their budget
+  #
+  # Each delay buffer is placed at the driver of the pin's net. Left without a place, the
+  # legalizer put them alternately in the first channel and the north margin, 145 um apart.
   foreach entry $early_pins {
     lassign $entry pin count
+    set driver_location {}
+    foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set driver_location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      }
+    }
     for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin -location $driver_location \
         -buffer_name partition_clock_delay -net_name partition_clock_delay
     }
     puts "finish: [get_full_name $pin] takes $count delay buffers"
@@ -153,6 +163,9 @@ foreach run_corner $run_corners {
 }
 
 # Report
+foreach pin [get_pins [lmap name [dict keys $partition_grid] { format "%s/clk" $name }]] {
+  puts [format "finish: %s clocked at %.1f ps on the final wires" [get_full_name $pin] [pin_arrival $pin slow]]
+}
 report_timing_summary $build_dir/reports/final_timing.txt $build_dir/reports/final_paths.txt
 report_clock_arrivals $build_dir/reports/final_arrivals.txt
 report_clock_skew -setup -digits 1 > $build_dir/reports/final_clock_skew.txt
