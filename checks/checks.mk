@@ -65,3 +65,24 @@ target-checks: FORCE
 	if [ $$status -ne 0 ]; then echo "target checks: FAIL, summaries in $(CHECKS_DIR)"; fi; exit $$status
 
 .PHONY: flat-timing cell-mix target-checks cell-mix-$(PARTITION) cell-mix-$(TOP)
+
+# Hold buffers of the top by path class, one session for each corner
+HOLD_ODB ?= $(BUILD)/$(TOP)/final.odb
+HOLD_SPEF ?= $(BUILD)/$(TOP)/final.spef
+HOLD_SDC ?= constraints/$(TOP)/func.sdc
+HOLD_PARTITION_VIEWS ?= $(PARTITION_VIEWS)
+HOLD_PARTITION_SUMMARY ?= $(wildcard $(CHECKS_DIR)/cell_mix_$(PARTITION).txt)
+HOLD_DIR ?= $(CHECKS_DIR)
+HOLD_LINES := grep -E "^(PASS|FAIL|INFO|Error|hold buffers)"
+
+# Run one session: $(1) corner
+hold_run = { mkdir -p $(HOLD_DIR) && rm -f $(HOLD_DIR)/hold_buffers_$(1).txt && echo "[check] hold buffers $(1)" && \
+	HOLD_CORNER=$(1) HOLD_ODB=$(HOLD_ODB) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) \
+	HOLD_PARTITION_VIEWS=$(HOLD_PARTITION_VIEWS) HOLD_PARTITION_SUMMARY=$(HOLD_PARTITION_SUMMARY) \
+	HOLD_SUMMARY=$(HOLD_DIR)/hold_buffers_$(1).txt $(PNR_RUN) checks/hold_buffers.tcl 2>&1 \
+	| tee $(HOLD_DIR)/hold_buffers_$(1).log | $(HOLD_LINES); }
+
+hold-buffers: FORCE
+	@status=0; $(call hold_run,fast) || status=1; $(call hold_run,slow) || status=1; exit $$status
+
+.PHONY: hold-buffers
