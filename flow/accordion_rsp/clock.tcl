@@ -199,6 +199,7 @@ check_placement
 estimate_parasitics -placement
 report_tree $build_dir/reports/clock_tree_repaired.txt
 report_timing_summary $build_dir/reports/clock_timing.txt $build_dir/reports/clock_paths.txt
+report_watched_paths clock $build_dir/reports/clock_watched.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/clock_electrical.txt
 report_cells $build_dir/reports/clock_cells.txt
 set channel [open $build_dir/reports/clock_timing.txt a]

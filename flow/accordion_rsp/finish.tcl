@@ -167,6 +167,7 @@ foreach pin [get_pins [lmap name [dict keys $partition_grid] { format "%s/clk" $
   puts [format "finish: %s clocked at %.1f ps on the final wires" [get_full_name $pin] [pin_arrival $pin slow]]
 }
 report_timing_summary $build_dir/reports/final_timing.txt $build_dir/reports/final_paths.txt
+report_watched_paths final $build_dir/reports/final_watched.txt
 report_clock_arrivals $build_dir/reports/final_arrivals.txt
 report_clock_skew -setup -digits 1 > $build_dir/reports/final_clock_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.txt

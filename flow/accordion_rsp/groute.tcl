@@ -105,6 +105,7 @@ check_placement
 # Report
 estimate_parasitics -global_routing
 report_timing_summary $build_dir/reports/groute_timing.txt $build_dir/reports/groute_paths.txt
+report_watched_paths groute $build_dir/reports/groute_watched.txt
 report_checks -path_delay max -group_path_count 200 -slack_max 0 -format end > $build_dir/reports/groute_failing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/groute_electrical.txt
 report_cells $build_dir/reports/groute_cells.txt

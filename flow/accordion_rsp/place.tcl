@@ -787,6 +787,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_cells $build_dir/reports/place_cells.txt
 report_timing_summary $build_dir/reports/place_timing.txt $build_dir/reports/place_paths.txt
+report_watched_paths place $build_dir/reports/place_watched.txt
 report_checks -path_delay max -group_path_count 200 -slack_max 0 -format end > $build_dir/reports/place_failing.txt
 
 # Report the slack again with scan held off, as the functional mode times it

@@ -44,6 +44,7 @@ foreach run_corner $run_corners {
   read_spef -corner $run_corner $build_dir/route.spef
 }
 report_timing_summary $build_dir/reports/route_timing.txt $build_dir/reports/route_paths.txt
+report_watched_paths route $build_dir/reports/route_watched.txt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_timing_summary $build_dir/reports/route_timing_func.txt $build_dir/reports/route_paths_func.txt
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -96,3 +96,28 @@ proc route_in_detail {drc_file violations_file} {
   }
   return $violations
 }
+
+# Report the setup slack of the paths that moved most between placements
+proc report_watched_paths {stage file} {
+  set groups [list \
+    "scheduler start decision" [list -to [get_pins -quiet -of_objects [get_cells -quiet -regexp {u_frame_scheduler\.(current|announce)_.*}] -filter "lib_pin_name == D"]] \
+    "vault 2 input bus" [list -from [get_ports -quiet vault2_*]] \
+    "merge register" [list -to [get_pins -quiet -of_objects [get_cells -quiet -regexp {u_frame_packer\.merged_flits.*}] -filter "lib_pin_name == D"]]]
+  set channel [open $file w]
+  foreach {name arguments} $groups {
+    if {[llength [lindex $arguments 1]] == 0} {
+      close $channel
+      error "$stage: no pins for the $name"
+    }
+    set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      close $channel
+      error "$stage: no timed path for the $name"
+    }
+    set path [lindex $paths 0]
+    set line [format "%s: %s %.1f ps at %s" $stage $name [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+}
