@@ -16,10 +16,10 @@ VIEWS_FROM_$(TOP) := final
 
 $(eval $(call level_rules,$(TOP)))
 
-# Pin order of the placed top, the hand-off for the die's switch column
-$(BUILD)/$(TOP)/pin_order.csv: $(BUILD)/$(TOP)/place.odb flow/$(TOP)/pin_order.tcl
+# Pin order of the finished top, the hand-off for the die's switch column
+$(BUILD)/$(TOP)/pin_order.csv: $(BUILD)/$(TOP)/final.odb flow/$(TOP)/pin_order.tcl
 	$(call run_logged,$(TOP),pin_order,$(call level_env,$(TOP)) PIN_ORDER=$@ $(PNR_RUN) flow/$(TOP)/pin_order.tcl)
-	@head -3 $@
+	@grep "^pin order:" $(BUILD)/$(TOP)/logs/pin_order.log
 
 pin-order-$(TOP): $(BUILD)/$(TOP)/pin_order.csv
 .PHONY: pin-order-$(TOP)
