@@ -78,20 +78,87 @@ picture-route-$(TOP): doc/images/$(TOP)_route.png
 
 CI_STEPS += route-check-$(TOP) gds-$(TOP) pin-order-$(TOP)
 
-# Hand-off to chip integration: GDS, abstract, Liberty of each corner, routed netlist, extracted
-# wires and constraints of both levels, the pin order, and the clock report of each placement
-# from the flat timing of the assembled block. The flat timing may fail a target and the views
-# are still handed off, but its report must have been written.
+# Hand-off to chip integration
+#
+# Each level hands off its GDS (the top's with the partitions merged in), abstract, Liberty of each
+# corner, netlists without and with the physical cells, extracted wires of each sign-off corner,
+# constraints and budget table of each mode, and the read-back of its views. The top adds the pin
+# order and the clock report of each placement from the flat timing of the assembled block. The
+# flat timing may fail a target and the views are still handed off, but its report must have been
+# written.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
 
-handoff: gds-$(PARTITION) views-$(PARTITION) gds-$(TOP) views-$(TOP) pin-order-$(TOP)
+define handoff_rules
+# Copy the layout, the views and the constraints
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(patsubst $(BUILD)/$(1)/views/%,$(HANDOFF)/$(1)/%,$(call view_files,$(1))): $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/views/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(mode).sdc): $(HANDOFF)/$(1)/%.sdc: constraints/$(1)/%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Write the netlist without the physical cells from the final database. It must equal the final
+# netlist, which the equivalence check proves.
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v flow/common/netlist.tcl
+	@mkdir -p $$(@D)
+	$$(call run_logged,$(1),handoff_netlist,$$(call level_env,$(1)) NETLIST_STAGE=final NETLIST=$$@ $$(PNR_RUN) flow/common/netlist.tcl)
+	@cmp -s $$@ $(BUILD)/$(1)/final.v || { rm -f $$@; echo "[$(1)] the netlist of final.odb differs from final.v"; exit 1; }
+	@echo "[$(1)] $$@ equals final.v"
+
+# Write the netlist with the taps, fill, decaps and supply pins
+$(HANDOFF)/$(1)/$(1)_physical.v: $(BUILD)/$(1)/final.odb flow/common/handoff_netlist.tcl
+	@mkdir -p $$(@D)
+	$$(call run_logged,$(1),handoff_physical,$$(call level_env,$(1)) NETLIST=$$@ $$(PNR_RUN) flow/common/handoff_netlist.tcl)
+	@grep "^netlist:" $(BUILD)/$(1)/logs/handoff_physical.log
+
+# Extract the wires for each corner of the sign-off
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/final.odb flow/common/handoff_spef.tcl
+	@mkdir -p $(HANDOFF)/$(1)
+	$$(call run_logged,$(1),handoff_spef,$$(call level_env,$(1)) SPEF_DIR=$(HANDOFF)/$(1) SPEF_CORNERS="$(HANDOFF_CORNERS)" $$(PNR_RUN) flow/common/handoff_spef.tcl)
+	@grep "^spef:" $(BUILD)/$(1)/logs/handoff_spef.log
+
+# Tabulate the budgets of the modes, for the documents too
+$(HANDOFF)/$(1)/budgets.csv doc/budgets_$(1).rst &: $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc) flow/common/handoff_budgets.tcl
+	@mkdir -p $(HANDOFF)/$(1)
+	BUDGET_LEVEL=$(1) BUDGET_SDC="$(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc)" BUDGET_CSV=$(HANDOFF)/$(1)/budgets.csv \
+		BUDGET_DOC=doc/budgets_$(1).rst tclsh flow/common/handoff_budgets.tcl
+
+# Read back the views handed off, each corner's Liberty in a session of its own with the abstract
+# and a wrapper of one instance, then check the order of the corners
+$(HANDOFF)/$(1)/readback.txt: $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+		$(HANDOFF)/$(1)/budgets.csv flow/common/handoff_readback.tcl flow/common/handoff_corners.tcl
+	@mkdir -p $(BUILD)/$(1)/readback
+	$(foreach corner,$(HANDOFF_CORNERS),$$(call run_logged,$(1),readback_$(corner),READBACK_LEVEL=$(1) READBACK_CORNER=$(corner) \
+		READBACK_LEF=$(HANDOFF)/$(1)/$(1).lef READBACK_LIB=$(HANDOFF)/$(1)/$(1)_$(corner).lib READBACK_BUDGETS=$(HANDOFF)/$(1)/budgets.csv \
+		READBACK_WRAPPER=$(BUILD)/$(1)/readback/$(1)_readback.v READBACK_SUMMARY=$(BUILD)/$(1)/readback/$(corner).txt \
+		$$(VIEWER_RUN) flow/common/handoff_readback.tcl)
+	)
+	@if grep -H "WARNING\|^Warning" $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/logs/readback_$(corner).log); then \
+		echo "[$(1)] the read-back of the views gave warnings"; exit 1; fi
+	@cat $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/readback/$(corner).txt) > $$@.new
+	@READBACK_CORNERS="$(HANDOFF_CORNERS)" READBACK_SUMMARY=$(BUILD)/$(1)/readback/%c.txt tclsh flow/common/handoff_corners.tcl | tee -a $$@.new
+	@mv $$@.new $$@
+
+handoff-$(1): $(HANDOFF)/$(1)/$(1).gds $(patsubst $(BUILD)/$(1)/views/%,$(HANDOFF)/$(1)/%,$(call view_files,$(1))) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(mode).sdc) $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(HANDOFF)/$(1)/budgets.csv $(HANDOFF)/$(1)/readback.txt
+.PHONY: handoff-$(1)
+endef
+
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call handoff_rules,$(level))))
+
+handoff-readback: $(HANDOFF)/$(PARTITION)/readback.txt $(HANDOFF)/$(TOP)/readback.txt
+
+handoff: handoff-$(PARTITION) handoff-$(TOP) pin-order-$(TOP)
 	-@$(MAKE) --no-print-directory flat-timing-slow-func
 	@test -s $(CHECKS_DIR)/flat_timing_slow_func.txt || { echo "[handoff] no clock report"; exit 1; }
-	@for level in $(PARTITION) $(TOP); do \
-		mkdir -p $(HANDOFF)/$$level && \
-		cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(BUILD)/$$level/views/*.lef \
-			$(BUILD)/$$level/views/*.lib constraints/$$level/func.sdc constraints/$$level/shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
 	cp $(TOP_BUILD)/pin_order.csv $(CHECKS_DIR)/flat_timing_slow_func.txt $(HANDOFF)/$(TOP)/
 	@ls -l $(HANDOFF)/*
-.PHONY: handoff
+.PHONY: handoff handoff-readback
