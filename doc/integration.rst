@@ -4,14 +4,50 @@ accordion-rsp integration notes
 
 accordion-rsp sits on the logic die between the eight vaults of one link and
 the link controller, against the die's switch column. These notes give what
-chip integration needs to place it, clock it, connect it and check it: the pin
-order, the clocks and port budgets, what the vaults and the link controller
-must do, and the views that come with the block. The behaviour at the ports is
-specified in the interface specification, and the design in the plan.
+you need to place it, clock it, connect it and check it. The behaviour at the
+ports is specified in the interface specification, and the design in the
+plan.
 
-The figures in these notes are planned. The measured ones come with the
-hand-off, in the clock report and the sign-off reports, and the block is not
-signed off until every level passes.
+Every measured figure below comes from layout run L20 (the layout of commit
+``fe752bb``) and its whole sign-off run, unless the text names another run.
+The partition figures come from its sign-off run on commit ``a831918``, which
+used the partition layout that L20 places. The block is not signed off, because
+the top's sign-off run failed on the open items listed under Not checked. The
+figures will change with the next layout run, and these notes are then brought
+up to it.
+
+Outline and supply
+==================
+
+The top is 481.68 um wide and 722.52 um tall, and each partition is 142.56 um
+square. Signals use M1 to M7, and M8 and M9 carry the supply. The top's supply pins are its M9 straps, which
+run the full height of the block, 1.6 um wide, with 45 ``VDD`` and 44 ``VSS``
+straps alternating every 5.4 um. A partition brings its supply out on 26
+``VDD`` and 26 ``VSS`` straps on M6 across its full width.
+
+The static IR drop limit of 2% of each rail is shared between the levels, with
+1.5% at the top and 0.5% in each partition, and each SRAM is taken at 4 mW. Your own
+grid must deliver the supply to the M9 straps within what is left of your
+budget, because the block's figures assume ideal supplies there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Partition
+     - 0.5%
+     - 0.346% (2.42 mV)
+     - 0.367% (2.57 mV)
+     - Partition sign-off, commit ``a831918``
+   * - Top
+     - 1.5%
+     - 1.549% (10.8 mV) inside ``u_vault6``, over the limit
+     - 1.312% (9.19 mV)
+     - L20 sign-off
 
 Pins
 ====
@@ -19,42 +55,60 @@ Pins
 Every signal pin is on the west edge. From north to south the pins follow the
 switch column: vault 0 to vault 7, then the frames, then APB, then test.
 ``clk`` takes the slot at the midpoint of the edge and ``rst_n`` the slot just
-south of it, because both come from the die's clock spine. Every pin takes a
-slot of about 0.37 um, alternately on M4 and M6. Within a group the ports come
-in the order listed, and the bits of a bus in ascending order from the north.
+south of it, because both come from the die's clock spine. In L20 these two
+slots fall between ``vault5_tag[7]`` and ``vault5_tag[8]``. Within a group the
+ports come in the order listed, and the bits of a bus in ascending order from
+the north.
+
+The slots are 0.376 um apart and alternate between M4 and M6. Each pin is then
+moved to the nearest track of its layer, so neighbouring pins lie 0.324 to
+0.428 um apart. An M6 slot that meets a supply strap takes M4 instead, which
+leaves 1,029 pins on M4 and 871 on M6. Every pin shape is 0.3 um long, from the
+edge inward.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 56 22
+   :widths: 16 50 10 24
 
    * - Group
      - Ports, north to south
-     - Span
+     - Pins
+     - y of the first and last pin, um
    * - Vault i, for i = 0 to 7
      - ``vault<i>_valid``, ``vault<i>_ready``, ``vault<i>_data[127:0]``,
        ``vault<i>_check[15:0]``, ``vault<i>_tag[8:0]``,
        ``vault<i>_beat[2:0]``, ``vault<i>_last``
-     - about 59 um each
+     - 159 each
+     - 718.092 to 239.440, 59.4 um a group
    * - Frames
      - ``frame_data[511:0]``, ``frame_valid[3:0]``, ``frame_credit``
-     - about 192 um
+     - 517
+     - 239.052 to 45.036
    * - APB
      - ``apb_clk``, ``apb_rst_n``, ``apb_sel``, ``apb_enable``,
        ``apb_write``, ``apb_addr[11:0]``, ``apb_wdata[31:0]``,
        ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
-     - about 31 um
+     - 83
+     - 44.688 to 13.840
    * - Test
      - ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
-     - about 9 um
+     - 26
+     - 13.452 to 4.048
    * - Clock and reset
-     - ``clk`` in the slot at the midpoint of the edge, ``rst_n`` in the
-       next slot to the south
-     -
+     - ``clk`` on M6, ``rst_n`` on M4
+     - 2
+     - 361.232 and 360.876
 
-The outline is about 474 um wide and 711 um tall. Supply enters on the M9
-straps, which are the block's supply pins. Signals use M1 to M7, and M8 and M9
-carry the supply. The block's own IR drop is held to 2% of each rail, 1.5% at
-the top and 0.5% in each partition, with each SRAM taken at 4 mW.
+The vault groups start at y 718.092, 658.320, 598.524, 538.704, 478.956,
+419.152, 358.620 and 298.832 um. The group of vault 5 spans 60.2 um, because
+it holds the two clock slots.
+
+``make pin-order-accordion_rsp`` writes every signal pin of the final layout
+with its direction, edge, layer, centre, size and group, north to south, in
+``build/accordion_rsp/pin_order.csv``. It reads the pins from the final
+database, not from a list, and fails on a pin with more than one shape, a pin
+off the die's edge or a port of no group. It also reports the pitch and the
+span of each group, from which the figures above are taken.
 
 Clocks
 ======
@@ -77,10 +131,103 @@ Clocks
      - Asynchronous to ``clk``
 
 Setup uncertainty is 21 ps and hold uncertainty 8 ps on both clocks. The block
-owns its clock tree. The planned insertion delay from the ``clk`` pin is about
-450 ps to every flop and SRAM clock pin at the slow corner, within a limit of
-650 ps, and the skew over the whole block is planned at about 80 ps within a
-limit of 120 ps.
+owns its clock tree. Flat over both levels with the extracted wires of L20 at
+the slow corner, the insertion delay from the ``clk`` pin was at most 646.3 ps
+against a limit of 650 ps, and the skew 166.3 ps against a limit of 120 ps
+(open, see Not checked).
+
+Clock arrival at the neighbouring registers
+-------------------------------------------
+
+The port budgets count from the mean clock arrival at the block's ``clk``
+registers, which the sign-off takes as its reference at each corner, not from
+the edge at the ``clk`` pin. For the frames, data is at the pins within
+709 - 355 - 21 = 333 ps after that mean arrival, and the link controller must
+capture it with a clock that arrives at the same time one period later. If the
+link controller's registers were clocked at the edge at the ``clk`` pin, the
+block would have to drive the frame pins 333 ps after that edge, which its
+455 ps tree cannot do.
+
+The block therefore assumes that the registers beside it, in the vaults and in
+the link controller, are clocked at the reference arrival below, at every
+corner. This is an integration requirement. The block's sign-off checks the
+budgets against this reference but does not check the assumption, so you must
+confirm it from the die's clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` reference, required at the neighbouring registers
+     - ``apb_clk`` reference
+   * - Slow (SS, 0.63 V, 100 C)
+     - 455.4 ps
+     - 61.7 ps
+   * - Typical (TT, 0.70 V, 25 C)
+     - 362.6 ps
+     - 47.3 ps
+   * - Fast (FF, 0.77 V, 0 C)
+     - 314.7 ps
+     - 40.0 ps
+
+The port registers of each interface sit close to the reference. The sign-off
+bounds every one of them to 35.5 ps (5% of the period) from it, and the worst,
+in vault 1's group, was 30.6 ps late at the slow corner. The mean arrival at
+each interface's port registers was as follows, in ps, taken from the
+sign-off's timing of L20 with the registers that each interface's ports reach
+through logic alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - vault 0
+     - vault 1
+     - vault 2
+     - vault 3
+     - vault 4
+     - vault 5
+     - vault 6
+     - vault 7
+     - Frames
+     - APB
+   * - Slow
+     - 482.9
+     - 484.2
+     - 477.8
+     - 471.2
+     - 451.3
+     - 450.9
+     - 452.8
+     - 458.9
+     - 456.3
+     - 61.7
+   * - Typical
+     - 385.1
+     - 386.8
+     - 379.9
+     - 375.6
+     - 360.5
+     - 360.2
+     - 360.6
+     - 366.4
+     - 363.4
+     - 47.2
+   * - Fast
+     - 334.4
+     - 336.4
+     - 328.9
+     - 326.3
+     - 313.1
+     - 312.8
+     - 312.5
+     - 318.4
+     - 315.2
+     - 40.0
+
+The vault groups have 159 port registers each, the frames 517 and APB 79
+(``apb_addr[1:0]`` are not read). These figures are to be measured again on
+each layout run that is handed off.
 
 Port budgets
 ------------
@@ -111,58 +258,49 @@ Port budgets
      - The chain's clock
 
 The minimum delays are 0. Every input is taken as driven by a
-``BUFx4_ASAP7_75t_R`` and every output as loaded with 4 fF.
-
-Clock arrival at the neighbouring registers
--------------------------------------------
-
-The port budgets count from the mean clock arrival at the block's port
-registers, not from the edge at the ``clk`` pin. For the frames, data is at
-the pins within 709 - 355 - 21 = 333 ps after the mean arrival at the frame
-port registers, and the link controller must capture it with a clock that
-arrives at that same time, one period later. If the link controller's
-registers were clocked at the edge at the ``clk`` pin, the block would have
-to drive the frame pins 333 ps after that edge, which its 450 ps tree cannot
-do.
-
-The block therefore assumes that the registers beside it, in the vaults and in
-the link controller, are clocked at the mean arrival at its own port registers
-for that interface, at every corner. This is an integration requirement.
-The block's sign-off checks the budgets against this reference but does not
-check the assumption, so integration must confirm it from the die's clock
-tree. The slow-corner figure is planned. The typical and fast figures are
-estimates, scaled by the ratio of buffer delays in the cell libraries. The
-clock report of the hand-off gives the measured figures, which replace these.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Assumed ``clk`` arrival at the neighbouring registers, after the edge
-       at the ``clk`` pin
-     - Basis
-   * - Slow (SS, 0.63 V, 100 C)
-     - about 450 ps
-     - Planned
-   * - Typical (TT, 0.70 V, 25 C)
-     - about 320 ps
-     - Estimate
-   * - Fast (FF, 0.77 V, 0 C)
-     - about 250 ps
-     - Estimate
-
-The same holds on ``apb_clk`` for the APB master, where the 4 ns budgets leave
-a wide margin.
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 4 fF. The path from
+``rst_n`` to every ``vault<i>_ready`` is bounded to 709 ps and the path from
+``apb_rst_n`` to ``apb_ready`` to 10 ns. The budget tables of both levels
+(accordion_rsp budgets and vault_partition budgets) are generated from the
+constraints of each mode and list every figure.
 
 Partition clock budgets
 -----------------------
 
 Each partition's constraints state a clock latency of 300 ps at its clock
-pin, at the middle of its west edge. The top's tree delivers ``clk`` to all
-eight partition pins within 20 ps of this budget, and the clock report gives
-the flat figure at each of the eight placements. The partition's port budgets
-are 560 ps on each side of a hop to the top, which leaves 128 ps inside the
-partition.
+pin, at the middle of its west edge, with the same uncertainty as the top. The
+top's tree must deliver ``clk`` to all eight partition pins within 20 ps of
+this budget. Each hop between the top and a partition is one cycle from port
+register to port register, and the partition's port budgets are 560 ps on
+each side of the hop, which leaves 128 ps inside the partition. The hop inputs
+arrive no earlier than 28 ps after the mean arrival, and the hop outputs are
+held against a top register that needs 5 ps. The partition's south-edge
+outputs are loaded with 70 fF for the drops to the landing stages.
+
+Flat with the extracted wires of L20, seven partition pins were between 3.4 ps
+early and 8.4 ps late. ``u_vault1``'s pin was 106.8 ps late, because the finish
+stage's delay buffers on its clock net were placed 145 um apart. A trial of
+the finish stage on L20's routed database with the buffers at the driver put
+every pin within 14.4 ps, and the flow now does this, so the next layout run
+is expected to meet the budget.
+
+APB
+===
+
+An access takes at least one wait state and ends within 32 ``apb_clk`` cycles
+of its setup phase while ``clk`` runs. A read that ends with ``apb_slverr``
+returns 0. The APB master must honour these rules:
+
+* While ``clk``'s logic is in reset, and for two or three ``apb_clk`` edges
+  after it leaves reset (STATUS bit 0), a TOKENS access, a read of TOKENS,
+  CREDITS or a counter, or a counter clear ends at once with ``apb_slverr``
+  and has no effect. One that is waiting when the reset comes ends the same
+  way, so no access hangs across a reset of ``clk``'s logic.
+* CTRL, WEIGHTS and CREDIT_INIT are sent to ``clk`` together by every write
+  to any of them, so write CTRL last after a reset of ``apb_clk``'s logic.
+* Write CREDIT_INIT with the link controller's number of frame buffers before
+  setting CTRL bit 0.
+* ``apb_addr[1:0]`` are ignored, because every register is word aligned.
 
 What the link controller must do
 ================================
@@ -173,8 +311,6 @@ What the link controller must do
   buffer it frees. Several credits are several consecutive high edges.
 * Never give the block more than 255 credits at once, because its counter
   saturates there.
-* Have software set CREDIT_INIT to its number of frame buffers before CTRL
-  bit 0 is set.
 * Reset its credit state, its expected sequence number and its return-token
   state with ``rst_n``. The block launches no frame from the third edge after
   ``rst_n`` falls, so a packet started before it can end unfinished. It
@@ -200,10 +336,10 @@ What the vaults must do
   last beat of its previous response has been taken.
 * Expect ``ready`` low while ``rst_n`` is low, and until the block has
   reloaded its configuration after ``rst_n`` is released. ``ready`` is forced
-  low beside the pin without a clock. The path from ``rst_n`` to every
+  low beside the pin without a clock, and the path from ``rst_n`` to every
   ``vault<i>_ready`` is bounded to one ``clk`` period, the 320 ps output budget
-  included, so a vault sees ``ready`` low at every edge that comes at least
-  one period after ``rst_n`` falls. ``apb_ready`` is held the same way by
+  included. A vault therefore sees ``ready`` low at every edge that comes at
+  least one period after ``rst_n`` falls. ``apb_ready`` is held the same way by
   ``apb_rst_n``, within one ``apb_clk`` period.
 
 Resets and test
@@ -213,7 +349,9 @@ Resets and test
 time, because each is synchronised inside the block. ``rst_n`` must stay low
 for at least 8 ``clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk``
 cycles, with the clocks running, because the flops behind the synchronisers
-are reset on the clock. Either can be asserted alone.
+are reset on the clock. Either can be asserted alone. When both are asserted
+together, as at power-up, the reload completes once both have been released,
+in either order.
 
 In functional mode ``scan_en`` and ``test_mode`` are held low. In shift mode
 both clocks run at 5 ns, ``scan_en`` opens every clock gate and ``test_mode``
@@ -238,52 +376,128 @@ holds the reset synchronisers transparent.
 Hand-off views
 ==============
 
-The Makefile builds the views of each level (``make views-vault_partition``
-and ``make views-accordion_rsp``), and ``make handoff`` collects everything
-below in ``build/handoff/``.
+``make handoff`` builds both levels from a clean checkout through the whole
+flow and writes the hand-off to ``build/handoff/<level>/``. Each file is
+rebuilt when the content of its inputs changes, and ``make handoff-<level>``
+builds one level. The read-back alone is ``make handoff-readback``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 34 66
 
-   * - View
-     - Levels
-     - Notes
-   * - GDS
-     - Partition, top
-     - The top's GDS holds the eight partitions merged in
-   * - LEF
-     - Partition, top
-     - Abstract with the pins and the supply pins
-   * - Liberty
-     - Partition, top
-     - Slow, typical and fast. Each corner is written in a session of its
-       own, from constraints without a driving cell on the clock port, so no
-       arc carries that cell's delay
-   * - Netlist
-     - Partition, top
-     - The routed netlist
-   * - SPEF
-     - Partition, top
-     - Extracted from the routed design with the kit's extraction rules,
-       which have one corner
-   * - SDC
-     - Partition, top
-     - Functional and shift modes. The partition's constraints hold its clock
-       budget
-   * - Partition clock budgets
-     - Partition
-     - 300 ps at the clock pin
-   * - Pin order
-     - Top
-     - As listed under Pins
-   * - Clock report
-     - Each of the eight placements
-     - Flat latency at the partition clock pin against its budget,
-       insertion delay and skew over the block, and the mean arrival at the
-       port registers at each corner
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - Layout. The top's holds the eight partitions merged in. The SRAM banks
+       (``fakeram_256x128``) have no layout in the kit and stay empty cells
+   * - ``<level>.lef``
+     - Abstract with the signal and supply pins
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model of each corner, written in a session of its own from the
+       flow constraints without driving cells, so that no arc carries a
+       driver's delay
+   * - ``<level>.v``
+     - Final netlist without taps, fill, decaps and supply pins, written from
+       the final database. The rule fails unless it equals the final netlist
+       that the equivalence check proves equal to the RTL
+   * - ``<level>_physical.v``
+     - Final netlist with every instance (the partition's 87,222 with 50,720
+       taps, fill and decaps, the top's 650,181 with 577,735) and its supply
+       pins
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Extracted wires for each corner of the sign-off, from the final
+       database with the kit's extraction rules
+   * - ``func.sdc``, ``shift.sdc``
+     - Constraints of each mode. They source the sign-off's ``sdc.tcl``, which
+       places the port delays at the mean clock arrival
+   * - ``budgets.csv``
+     - Budget table of the modes, as in the generated budget documents
+   * - ``readback.txt``
+     - Result of the read-back below
+   * - ``pin_order.csv`` (top)
+     - Pin order, as described under Pins
+   * - ``flat_timing_slow_func.txt`` (top)
+     - Clock report of each placement from the flat timing of both levels
 
-The top's own timing uses the partition's Liberty, which leaves out the paths
-inside a partition, so the flat timing run with the extracted parasitics of
-both levels is the check of the whole block. Timing and power around the banks
-rest on the abstract SRAM model in the kit, and those figures are estimates.
+Read-back of the views
+----------------------
+
+The read-back loads each corner's Liberty with the abstract in a fresh
+OpenROAD session, writes a wrapper with one instance of the level, links it
+and times every port with the clock propagated, so that the model's own clock
+tree counts. It fails on a warning, on a pin that the abstract and the model
+do not share, on a clock that times no port, and unless every clock to output
+shortens from the slow corner to the typical and from the typical to the fast.
+Times are from the edge at the level's clock pin. Setup is how long before the
+next edge an input must settle, and hold how long after the edge it must stay.
+
+``make handoff`` on the databases of L20 read all six views back without a
+warning. The partition's 711 pins and the top's 1,900 matched their abstracts,
+and the corner order held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock
+     - Ports timed
+     - Setup, worst (slow / typical / fast)
+     - Hold, worst
+     - Clock to output
+   * - Partition, ``clk``
+     - 171 inputs, 538 outputs
+     - 145.4 / 104.2 / 84.3 ps
+     - 167.8 / 131.0 / 114.9 ps
+     - 227.3 to 429.0 / 175.1 to 313.2 / 147.6 to 249.8 ps
+   * - Top, ``clk``
+     - 1,266 inputs, 535 outputs
+     - 224.7 / 121.2 / 60.6 ps
+     - 352.5 / 286.6 / 258.9 ps
+     - 572.2 to 1,955.3 / 443.9 to 1,472.6 / 375.3 to 1,215.0 ps
+   * - Top, ``apb_clk``
+     - 46 inputs, 35 outputs
+     - 519.1 / 328.1 / 227.1 ps
+     - 2.1 / 11.2 / 15.9 ps
+     - 154.0 to 239.3 / 111.2 to 165.1 / 86.7 to 124.5 ps
+
+The longest clocks to output of both levels are on scan outputs, which are
+timed in shift at 5 ns. Of the top's functional outputs, ``frame_data`` is the
+latest: 727.7, 546.5 and 449.3 ps from the ``clk`` pin, which is 272.3, 183.9
+and 134.6 ps after the reference arrival at the three corners, within the
+333 ps that the frame budget allows. No arc reaches the partition's
+``test_mode``, and none the top's ``apb_addr[1:0]``. The top's scan inputs
+have hold arcs only, because the flow constraints leave them out of setup.
+Nine of the top's outputs are also reached straight from an input, every
+``vault<i>_ready`` from ``rst_n`` and ``apb_ready`` from ``apb_rst_n``, in at
+most 197.3 ps at the slow corner.
+
+Not checked
+===========
+
+* The top's sign-off run of L20 failed. The static IR drop on ``VDD`` (1.549%
+  against 1.5%), slew on 54 drop pins (0.443 ns against 0.32 ns at the slow
+  corner) and 60 inputs without a buffer stand as open items. Its logic checks
+  passed when run again on commit ``a831918``.
+* The flat timing of both levels of L20 missed setup by 38.2 ps on a vault 2
+  port path, because the flat session places the port delays from its own mean
+  clock arrival, and missed the skew limit and ``u_vault1``'s pin budget, as
+  described above. Hold passed at +3.9 ps.
+* That the neighbouring registers are clocked at the reference arrival is
+  assumed, not checked.
+* The top's typical and fast Liberty were written with the partition's slow
+  model loaded, so their arcs through the partitions, which are the arcs of
+  ``scan_in[7:0]`` and ``scan_out[7:0]``, carry the partition's slow timing.
+  Hold on these ports at the fast corner reads better than it is. The
+  functional ports have no such arc.
+* The kit's extraction rules hold one model, so the three SPEF files carry the
+  same values. The extractor takes the resistance of M8, M9 and V9 from their
+  sizes, because the technology LEF gives none, while the sign-off sets its own
+  via resistances.
+* The read-back checks that the views load, link and time in the right corner
+  order. It does not compare their arcs with the flat timing of the netlists.
+* Timing, power and IR drop around the banks rest on the abstract SRAM model
+  of the kit, which has a typical view only and is derated by 10%. These
+  figures are estimates, and the GDS holds no layout of the banks.
+* The sign-off's DRC ran on a fifth of the top's windows.
+* The four-state reset simulation holds ``rst_n`` low until ``apb_clk`` has
+  made three edges with ``apb_rst_n`` low. A shorter ``rst_n`` at power-up is
+  not checked on the netlist.
