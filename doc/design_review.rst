@@ -7,23 +7,32 @@ through it and recomputing its budgets. Findings R1 to R8 and M1 to M3 come
 from that review and S1 to S4 from a second reading of the specification.
 P1 to P3 come from the protocol models, whose faulty variants also gave the
 traces added to R1, R6 and S4. L1 to L6 come from a review of the landing
-stages, made on the requirements and the changed plan alone.
+stages, made on the requirements and the changed plan alone. H1 comes from the
+check of the hand-off views of layout run L20.
+
 Each row gives the failing case, its severity, the fix now in the plan or the
-interface specification (or the reason for none), and the test or run that
-covers it. Test names are the testbench runs (``+test=NAME``). The flat
-timing and clock scripts and the four-state simulation exist, but the top has
-not been routed and extracted for them yet, so the rows that name them are
-not yet covered.
+interface specification (or the reason for none), the test or run that covers
+it and the outcome of its latest run. Test names are the testbench runs
+(``+test=NAME``), which last passed together in the whole sign-off run of L20
+(bench 14 of 14 items). The gate-level runs of that sign-off failed because
+the partition's assertions ran before a reset, and passed 20 of 20 once they
+waited for one (commit ``a831918``). The protocol models and their seven
+faulty variants ran with ``make model model-faults``: every configuration
+found no error and every variant was caught. The four-state reset simulation
+and the scan shift passed on the final netlists of L20 (``make sim-checks``).
+The flat timing, clock and cell mix figures come from the project's checks of
+the assembled block on L20 (``make target-checks``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 32 24
+   :widths: 5 26 7 26 18 18
 
    * - ID
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Outcome
    * - R1
      - A vault sends a beat every cycle while the drain reads both rows of an
        8-beat packet. Ingest loses its banks for two cycles, ``ready`` falls
@@ -38,6 +47,8 @@ not yet covered.
        check of one beat a cycle in steady flow. Its full slot table behind a
        stalled link holds both model traces, because the other vaults fill
        their slots with complete responses and vault 6 holds 40 open ones
+     - Pass. The model variants with three FIFO entries and with a late
+       ``ready`` were caught by the FIFO overflow check
    * - R2
      - With every slot starting in bank s mod 4, twelve 1-beat responses in
        slots 0, 4 and so on to 44 all lie in bank 0. The scheduler grants four
@@ -49,6 +60,7 @@ not yet covered.
        once its reads are started and its buffer space is reserved.
      - ``short_packets`` and ``credit_starve``, with an assertion that every
        assigned lane has its FLIT, and the frame fill printed
+     - Pass
    * - R3
      - One vault streams 1-beat responses after a 30-cycle credit stall. An
        8-FLIT prefetch buffer allows two reads in the four cycles from
@@ -59,6 +71,7 @@ not yet covered.
        read.
      - ``credit_starve``, which must show full frames until the backlog has
        cleared
+     - Pass
    * - R4
      - An 8-beat packet's slot is freed when its second row is read. While
        the packet waits for lanes, a stalled beat 0 takes the slot, and the
@@ -68,6 +81,7 @@ not yet covered.
        packet's last read, before the slot is freed.
      - ``stalls``, with a full slot table and a busy link, where the
        scoreboard checks every tail's CRC and every header's tag
+     - Pass
    * - R5
      - Only vault 0 waits, with packets of 3, 2, 2 and 2 FLITs. The second
        frame must hold the end of the second packet, the third and the start
@@ -77,6 +91,7 @@ not yet covered.
      - At most two packet starts a frame. The continuing packet and both
        starts may come from one partition.
      - ``short_packets``, with the frame fill printed
+     - Pass
    * - R6
      - ``rst_n`` is held low for 40 cycles with 16 credits outstanding and
        ``apb_rst_n`` high. The returned credits are dropped, no frame is ever
@@ -90,10 +105,11 @@ not yet covered.
        release and the reload are overwritten by it, and every credit for a
        frame sent before ``rst_n`` rises must arrive before the reload.
      - ``reset_main``, which checks that traffic resumes and makes an access
-       in the first cycle after the reset. The four-state simulation (to be
-       written). The model trace of a credit that arrives while ``rst_n`` is
-       low is not covered yet, because the testbench's link controller stops
-       its credits when ``rst_n`` falls
+       in the first cycle after the reset. ``apb``, in which a credit that
+       arrives while ``rst_n`` is low must be dropped (the model trace). The
+       four-state reset simulation of the netlists
+     - Pass, and the four-state simulation passed with both reset orders. The
+       model variant that counts credits during a reset was caught
    * - R7
      - A counter read starts just before ``rst_n`` asserts. The reset clears
        the request on ``clk`` before it is seen, no acknowledge comes, and
@@ -106,6 +122,7 @@ not yet covered.
      - ``reset_main`` and ``apb``, with counter reads around the reset
        checked for ``apb_slverr`` and for ending within 32 ``apb_clk``
        cycles
+     - Pass
    * - R8
      - ``rst_n`` falls just before an edge while vault 3 streams. Its
        registered ``ready`` is still high, the vault hands over a beat, and
@@ -116,6 +133,8 @@ not yet covered.
        bounded to one period of their clock.
      - ``reset_main`` and ``reset_apb``, which check that nothing transfers
        while the reset is asserted
+     - Pass. The bounds from the resets to ``vault<i>_ready`` and
+       ``apb_ready`` met at the sign-off of L20
    * - M1
      - The port count was given as 1,872, without ``apb_clk`` and
        ``apb_rst_n``.
@@ -124,31 +143,44 @@ not yet covered.
        with the test ports.
      - The top's pin placement, which stops if a port is missing or placed
        twice
+     - Pass. L20 placed 1,900 pins, and its pin order lists 1,900
    * - M2
      - The farthest partition clock pin is over 500 um from the clock pin,
        so 250 ps at the partition pins could not be reached.
      - Low
      - 300 ps at the partition pins and about 450 ps of insertion, against
        650 ps.
-     - The flat clock script for each placement
+     - The flat clock script, for each placement
+     - Open. Seven pins were within 8.4 ps of 300 ps on L20, and ``u_vault1``
+       106.8 ps late, because its delay buffers were placed 145 um apart. A
+       trial with the buffers at the driver put every pin within 14.4 ps, and
+       the flow now does so for the next run
    * - M3
      - The outline, pin pitch, channel and M7 track use, one-cycle hops,
        header latency and hold-buffer fraction were recomputed.
      - None
      - No fault was found. The plan derives each figure.
      - ``latency``, and the flat timing and clock scripts
+     - Header latency 13 sampled edges, at the limit. Flat on L20: insertion
+       646.3 ps (limit 650), hold +3.9 ps. Open: skew 166.3 ps (limit 120)
+       through ``u_vault1``, and setup -38.2 ps on a vault 2 port path, where
+       the flat session counts the port delays from its own mean arrival
    * - S1
      - With a 355 ps output delay and 21 ps of uncertainty, a link
        controller clocked at the edge at the ``clk`` pin needs the frames at
        the pins 333 ps after that edge, before the block's own frame
        registers are clocked at about 450 ps.
      - Medium
-     - The port budgets count from the mean clock arrival at the port
+     - The port budgets count from the mean clock arrival at the block's
        registers. The integration notes state the assumed arrival at the
        neighbouring registers for each corner, as a requirement that
        integration must confirm.
      - The port budgets in sign-off at both levels. The assumption itself is
        not checked by the block's sign-off
+     - Budgets met at the sign-off of both levels, with the top's port
+       registers within 30.6 ps of the mean (limit 35.5). The integration
+       notes give the reference measured on L20 at each corner. The
+       assumption stays with integration
    * - S2
      - At power-up the reload loads the default CREDIT_INIT before software
        can write its own, and a later write waits for the next reset, so a
@@ -159,6 +191,7 @@ not yet covered.
        the credit counter.
      - ``apb``, which sets CREDIT_INIT before enabling and reads CREDITS, and
        ``reset_main``
+     - Pass
    * - S3
      - If the reload restored the token pool, or a TOKENS write that ended
        with ``apb_slverr`` still added, tokens already sent before a reset of
@@ -169,6 +202,7 @@ not yet covered.
        The far end resets its token state with ``rst_n``.
      - ``reset_main``, with TOKENS writes around the reset and the tokens in
        the tails summed
+     - Pass
    * - S4
      - After an error closure, a later beat of that response finds no open
        slot. Its outcome was not defined, so a design could hold it at the
@@ -179,6 +213,7 @@ not yet covered.
      - ``errors``, whose rule e part on vault 5 follows the model trace: 49
        responses opened, a beat of the closed one and a 50th response,
        three counts in all
+     - Pass, in ``errors`` and in ``slots``
    * - P1
      - Rule c restarts the response in the slot that holds it open, so a bank
        row of that slot is written twice.
@@ -187,6 +222,7 @@ not yet covered.
        slot in the next decode cycle, or waits there for one.
      - ``errors``, with a beat 0 repeated on an open tag of vault 1 after one
        beat and after two
+     - Pass. The model variant that restarts in place was caught
    * - P2
      - Beats of one response arrive on consecutive cycles. Decode reads the
        slot before the update of the previous beat is written, and a vault
@@ -196,6 +232,7 @@ not yet covered.
        write stages applied.
      - ``stalls``, whose 8-beat responses on vaults 0 to 3 come with no gap,
        and the counters read at the end of every run
+     - Pass. Both model variants without forwarding were caught
    * - P3
      - Every slot holds an open response and the next beat is a beat 0. It
        waits for a slot that never frees, and the port stops for good.
@@ -204,6 +241,8 @@ not yet covered.
        count and keeps the beat 0 at the head of the FIFO until that slot has
        drained. Later beats of the closed response are orphans.
      - ``errors``, as for S4
+     - Pass, in ``errors`` and in ``slots``. The model variant without rule e
+       was caught by deadlock
    * - L1
      - The announce and lane-mask hops (edges 5 to 6 and 7 to 8) still run in
        one cycle between the south edge of ``u_vault2`` and the scheduler at
@@ -215,6 +254,8 @@ not yet covered.
        the global routes decide whether the hops close.
      - The top's global-route and route timing (lane masks to ``u_vault2``
        missed by 8.9 ps on the first global route with the landing stages)
+     - Closed. The top of L20 met setup at its sign-off, +5.7 ps over both
+       modes and every corner
    * - L2
      - Counted from the vault pins to the frame pins, the header takes 13
        cycles, the limit, so no stage can be added any more.
@@ -222,6 +263,7 @@ not yet covered.
      - The plan states 12 edges from the port register and the testbench
        measures 13 sampled edges at the pins, with no margin left.
      - ``latency``
+     - Pass at the limit, 13 sampled edges
    * - L3
      - The landing to merge hop has no budget. About 205 ps of fixed cost and
        450 to 650 um of bus leave little of 688 ps for skew.
@@ -229,6 +271,7 @@ not yet covered.
      - The merge register is left free in placement, so that each bit settles
        between its column bus and its frame port register.
      - The top's global-route and route timing
+     - Closed. Met at the sign-off of L20
    * - L4
      - A short ``rst_n`` pulse could let a FLIT launched before the reset
        through the landing and merge registers after the top leaves reset.
@@ -237,6 +280,7 @@ not yet covered.
        grant, and the grant pipeline is reset with the landing stage, so the
        column buses are zero until the first grant after the reset.
      - ``reset_main``, and the four-state simulation of the netlist
+     - Pass, and the four-state simulation of the netlists of L20 passed
    * - L5
      - Hops from the bottom row into the landing registers have almost no
        wire, so about four buffers a bit are needed for hold at the fast
@@ -245,6 +289,12 @@ not yet covered.
      - The estimate in the plan is replaced by the measured share. Hold
        repair pads the drops at their landing end.
      - The cell mix script (hold-buffer area of the assembled block)
+     - Hold buffers were 6.87% of the assembled block's cell area on L20,
+       under the limit of 7%. At the top alone they were 21.85% of its own
+       cells, an open item on the reading of the limit. The record of the
+       top's hold buffers traces 12,150 of them to the hops into the landing
+       stages, padded at global route on clock arrivals that the final wires
+       changed, and estimates 5.30% without them (no run yet)
    * - L6
      - A hop register that loads only on a grant holds stale data, which the
        OR of the column would pass on.
@@ -252,3 +302,18 @@ not yet covered.
      - None needed. Each hop register is ANDed with its held grant before the
        OR, so a lane that no partition of the column holds is zero.
      - ``workload``, whose frames are checked FLIT by FLIT
+     - Pass, 722.1 Gb/s
+   * - H1
+     - The top's typical and fast Liberty are written with the partition's
+       slow view loaded, because the top's views take the partition's slow
+       view for every corner. The arcs of ``scan_in[7:0]`` and
+       ``scan_out[7:0]``, which pass through the partitions, then carry the
+       partition's slow timing at the fast corner, where hold reads better
+       than it is.
+     - Low
+     - None yet. Each corner of the top's views must be written with the
+       partition's view of the same corner. The functional ports have no arc
+       through a partition.
+     - None. The read-back of the hand-off checks the order of the corners'
+       clock to output, which these arcs do not break
+     - Open, seen in the logs of the views of L20
