@@ -11,6 +11,10 @@ set top_module [setting FLAT_TOP accordion_rsp]
 set partition_module [setting FLAT_PARTITION vault_partition]
 set partition_clock_pin [setting FLAT_PARTITION_CLOCK_PIN clk]
 set clock_name [setting FLAT_CLOCK clk]
+set port_reference [setting FLAT_PORT_REFERENCE top]
+if {![info exists run_label]} {
+  set run_label "flat timing"
+}
 
 # Record results for the summary
 set results {}
@@ -29,6 +33,7 @@ proc write_summary {} {
   set channel [open $::summary_file w]
   puts $channel "corner $::corner"
   puts $channel "mode $::mode"
+  puts $channel "port_reference $::port_reference"
   foreach variable {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF FLAT_SDC} {
     puts $channel "[string tolower [string range $variable 5 end]] [setting $variable unset]"
   }
@@ -43,7 +48,7 @@ proc write_summary {} {
 proc unmeasured {name text} {
   result FAIL $name $text
   write_summary
-  puts "flat timing $::corner $::mode: FAIL, $name could not be measured"
+  puts "$::run_label $::corner $::mode: FAIL, $name could not be measured"
   exit 1
 }
 
@@ -88,7 +93,7 @@ foreach file [concat $cell_lefs $macro_lefs $cell_libs $macro_libs $budget_files
 }
 
 # Read the kit and the macros
-puts "flat timing: corner $corner, mode $mode"
+puts "$run_label: corner $corner, mode $mode"
 read_lef $::env(TECH_LEF)
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -112,7 +117,7 @@ foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
   }
 }
 set partitions [lsort $partitions]
-puts "flat timing: [llength $partitions] instances of $partition_module: $partitions"
+puts "$run_label: [llength $partitions] instances of $partition_module: $partitions"
 if {[llength $partitions] != $expected_partitions} {
   unmeasured partitions "[llength $partitions] instances of $partition_module, $expected_partitions expected"
 }
@@ -165,11 +170,347 @@ if {[llength $unannotated] > 0} {
   result PASS parasitics "every driver with loads annotated ($unannotated_count unannotated drive nothing)"
 }
 
-# Read the mode's constraints on the built tree, whose port delays then count from the mean clock
-# arrival
-set ::clock_tree_built 1
+# Read the constraints with the port delays counted from the clock edge, and keep each port delay
+# command to give it again below. In the flat design the helper's mean arrival falls among the
+# partitions' registers, while the port budgets count from the mean at the top's own registers.
+set port_delay_commands {}
+proc keep_port_delay {command operation} {
+  lappend ::port_delay_commands $command
+}
+set ::clock_tree_built 0
+trace add execution set_input_delay enter keep_port_delay
+trace add execution set_output_delay enter keep_port_delay
 read_sdc $::env(FLAT_SDC)
+trace remove execution set_input_delay enter keep_port_delay
+trace remove execution set_output_delay enter keep_port_delay
+set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# Take the sink's transition that the rising clock edge causes, which arrives before the one of the
+# falling edge whether or not the path inverts
+proc sink_arrivals {pin} {
+  set late_rise [get_property $pin arrival_max_rise]
+  set late_fall [get_property $pin arrival_max_fall]
+  foreach value [list $late_rise $late_fall] {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      return {}
+    }
+  }
+  set edge [expr {$late_rise <= $late_fall ? "rise" : "fall"}]
+  set late [get_property $pin arrival_max_$edge]
+  set early [get_property $pin arrival_min_$edge]
+  if {![string is double -strict $early] || abs($early) > 1e6} {
+    return {}
+  }
+  return [list $late [expr {($late + $early) / 2.0}] $early]
+}
+
+# Name the level of a pin or instance: a partition instance or the top
+proc level_of {name} {
+  if {[regexp {^([^/]+)/} $name -> prefix] && $prefix in $::partitions} {
+    return $prefix
+  }
+  return top
+}
+
+# Find the macro masters of the netlist, whose clock pins are memory sinks
+set macro_count 0
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+set macro_masters [lsort -unique $macro_masters]
+
+# Find the clock sinks: every edge-triggered register and memory clock pin. The top's own
+# registers, banks aside, are kept by clock for the port references.
+set clock [get_clocks -quiet $clock_name]
+if {$clock eq ""} {
+  unmeasured sinks "no clock $clock_name in $::env(FLAT_SDC)"
+}
+set sinks {}
+set unclocked {}
+set top_registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [lmap pin_clock [get_property $pin clocks] { get_name $pin_clock }]
+  if {[llength $clocks] == 0} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  if {$clock_name in $clocks} {
+    lappend sinks $pin
+  }
+  set instance [get_property $pin instance]
+  if {[level_of [get_full_name $pin]] eq "top" && [get_property $instance ref_name] ni $macro_masters} {
+    foreach pin_clock $clocks {
+      dict set top_registers $pin_clock [get_full_name $instance] $pin
+    }
+  }
+}
+if {[llength $unclocked] > 0} {
+  unmeasured sinks "[llength $unclocked] register clock pins reached by no clock: [lrange $unclocked 0 4]"
+}
+
+# Count the memory clock pins among them against the macros of the netlist
+set memory_sinks 0
+foreach pin $sinks {
+  if {[get_property [get_property $pin instance] ref_name] in $macro_masters} {
+    incr memory_sinks
+  }
+}
+if {$memory_sinks != $macro_count || $memory_sinks == 0} {
+  unmeasured sinks "$memory_sinks memory clock pins on $clock_name, $macro_count macros ($macro_masters) in the netlist"
+}
+
+# Port groups of the integration notes (section Pins), by port name, each vault a group of its own
+set port_groups {
+  frame {frame_*}
+  apb {apb_*}
+  test {scan_en test_mode scan_in* scan_out*}
+  reset {rst_n}
+}
+proc port_group {name} {
+  if {[regexp {^(vault\d+)_} $name -> vault]} {
+    return $vault
+  }
+  foreach {group patterns} $::port_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
+# Split each kept command into its options, clock, value and ports
+proc parse_port_delay {command} {
+  set options {}
+  set delay_clock ""
+  set positional {}
+  set arguments [lrange $command 1 end]
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set argument [lindex $arguments $index]
+    if {$argument in {-clock -reference_pin}} {
+      incr index
+      if {$argument eq "-clock"} {
+        set delay_clock [get_name [get_clocks [lindex $arguments $index]]]
+      }
+    } elseif {[string match -* $argument] && ![string is double -strict $argument]} {
+      lappend options $argument
+    } else {
+      lappend positional $argument
+    }
+  }
+  if {[llength $positional] != 2} {
+    unmeasured port_reference "cannot read '[lrange $command 0 8] ...'"
+  }
+  return [list [lindex $command 0] $options $delay_clock {*}$positional]
+}
+
+# Group the timed ports by interface and clock
+set port_delays {}
+set timed_ports {}
+foreach command $port_delay_commands {
+  lassign [parse_port_delay $command] verb options delay_clock value objects
+  if {$delay_clock eq ""} {
+    unmeasured port_reference "a port delay without a clock: [lrange $command 0 8]"
+  }
+  if {"-add_delay" in $options} {
+    unmeasured port_reference "a port delay with -add_delay would keep the delay from the edge: [lrange $command 0 8]"
+  }
+  set by_group {}
+  foreach object $objects {
+    set port [get_ports -quiet [get_full_name $object]]
+    if {$port eq ""} {
+      unmeasured port_reference "[get_full_name $object] is no port: [lrange $command 0 8]"
+    }
+    set name [get_full_name $port]
+    set group [port_group $name]
+    if {$group eq ""} {
+      unmeasured port_reference "port $name is in no interface group"
+    }
+    dict lappend by_group $group $port
+    dict set timed_ports $group $delay_clock $name $port
+  }
+  dict for {group ports} $by_group {
+    lappend port_delays [list $verb $options $delay_clock $value $group $ports]
+  }
+}
+if {[llength $port_delays] == 0} {
+  unmeasured port_reference "no port delays in $::env(FLAT_SDC)"
+}
+
+# Keep the ports of one direction
+proc ports_toward {ports direction} {
+  set kept {}
+  foreach port $ports {
+    if {[get_property $port direction] eq $direction} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+
+# Find the top's own port registers of an interface on one clock: the registers that its inputs
+# reach and that drive its outputs through logic alone
+proc port_registers {ports port_clock} {
+  set inputs [ports_toward $ports input]
+  set outputs [ports_toward $ports output]
+  set pins {}
+  if {[llength $inputs] > 0} {
+    lappend pins {*}[get_fanout -from $inputs -endpoints_only]
+  }
+  if {[llength $outputs] > 0} {
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only]
+  }
+  set registers {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set instance [get_full_name [get_property $pin instance]]
+    if {[dict exists $::top_registers $port_clock $instance]} {
+      dict set registers $instance [dict get $::top_registers $port_clock $instance]
+    }
+  }
+  return [dict values $registers]
+}
+
+# Measure a set of clock pins: count, earliest, mean and latest mid arrival, and the pin nearest
+# the mean
+proc arrival_spread {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set measured [sink_arrivals $pin]
+    if {$measured eq ""} {
+      unmeasured port_reference "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [list [get_full_name $pin] [lindex $measured 1] $pin]
+  }
+  set values [lmap entry $arrivals { lindex $entry 1 }]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set ranked [lsort -real -index 0 [lsort -index 1 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry
+  }]]]
+  lassign [lindex $ranked 0] offset nearest_name nearest_mid nearest_pin
+  return [list [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] \
+    $nearest_pin $nearest_mid]
+}
+
+# Choose the reference of each interface and clock: by default the register nearest the mean over
+# all of the top's registers on the clock, which the integration notes and the top's sign-off take,
+# or with FLAT_PORT_REFERENCE=interface the one nearest the mean at the interface's port registers
+if {$port_reference ni {top interface}} {
+  unmeasured port_reference "FLAT_PORT_REFERENCE is '$port_reference', not top or interface"
+}
+set references {}
+set top_references {}
+dict for {group clocks} $timed_ports {
+  dict for {port_clock ports} $clocks {
+    if {![dict exists $top_registers $port_clock]} {
+      unmeasured port_reference "no register of the top on $port_clock"
+    }
+    set pins [port_registers [dict values $ports] $port_clock]
+    if {[llength $pins] == 0} {
+      unmeasured port_reference "no port register of the top on $port_clock for the $group ports"
+    }
+    lassign [arrival_spread $pins] count earliest mean latest pin pin_mid
+    set text [format "%d ports, %d port registers, mid arrival %.1f to %.1f ps, mean %.1f ps" \
+      [dict size $ports] $count $earliest $latest $mean]
+    if {$port_reference eq "interface"} {
+      dict set references $group $port_clock $pin
+      append text [format ", reference %s at %.1f ps" [get_full_name $pin] $pin_mid]
+    } else {
+      if {![dict exists $top_references $port_clock]} {
+        lassign [arrival_spread [dict values [dict get $top_registers $port_clock]]] \
+          top_count top_earliest top_mean top_latest top_pin top_mid
+        dict set top_references $port_clock $top_pin
+        result INFO reference_$port_clock [format \
+          "%d registers of the top, mid arrival %.1f to %.1f ps, mean %.1f ps, reference %s at %.1f ps" \
+          $top_count $top_earliest $top_latest $top_mean [get_full_name $top_pin] $top_mid]
+      }
+      dict set references $group $port_clock [dict get $top_references $port_clock]
+    }
+    result INFO port_registers_${group}_$port_clock $text
+  }
+}
+
+# Give every port delay of the constraints again, from its interface's reference
+foreach entry $port_delays {
+  lassign $entry verb options delay_clock value group ports
+  $verb {*}$options -clock $delay_clock -reference_pin [dict get $references $group $delay_clock] $value $ports
+}
+
+# Show the means that the constraints' helper and the top's own sign-off take, over the registers
+# of the flat design and of the top alone
+set flat_registers [lsearch -all -inline -not [lmap pin $sinks {
+  expr {[get_property [get_property $pin instance] ref_name] in $macro_masters ? "" : $pin} }] ""]
+foreach {label pins} [list flat $flat_registers top [dict values [dict get $top_registers $clock_name]]] {
+  lassign [arrival_spread $pins] register_count($label) earliest mean_arrival($label)
+}
+result INFO mean_arrival [format "%s over %d registers of the flat design %.1f ps, over %d of the top %.1f ps" \
+  $clock_name $register_count(flat) $mean_arrival(flat) $register_count(top) $mean_arrival(top)]
+
+# Find the partition's budgeted clock-pin latency in its constraints
+proc partition_budget {} {
+  set budgets {}
+  foreach file $::budget_files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text \n] {
+      if {[regexp {^\s*set_clock_latency\s+(.*)$} $line -> arguments] && [string match *-source* $arguments]} {
+        if {![regexp {(?:^|\s)(-?[0-9.]+)(?:\s|$)} $arguments -> value]} {
+          unmeasured pin_budget "no value in '$line' of $file"
+        }
+        lappend budgets [list [file tail $file] $value]
+      }
+    }
+  }
+  if {[llength $budgets] == 0} {
+    unmeasured pin_budget "no set_clock_latency -source in [llength $::budget_files] partition constraint files"
+  }
+  set values [lsort -unique -real [lmap entry $budgets { lindex $entry 1 }]]
+  if {[llength $values] != 1} {
+    unmeasured pin_budget "the partition's constraints differ in their budget: $budgets"
+  }
+  return [lindex $values 0]
+}
+
+# Measure the arrival at a partition's clock pin (late, mid, early). It is taken at the cells
+# that the pin drives inside the partition, so the partition's own wire from its pin is counted
+# in.
+proc pin_arrivals {partition} {
+  set net [get_nets -quiet $partition/$::partition_clock_pin]
+  if {$net eq ""} {
+    unmeasured pin_budget "no net at $partition/$::partition_clock_pin"
+  }
+  set arrivals ""
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"] {
+    if {![string match $partition/* [get_full_name $load]]} {
+      continue
+    }
+    set measured [sink_arrivals $load]
+    if {$measured eq ""} {
+      unmeasured pin_budget "no clock arrival at [get_full_name $load]"
+    }
+    if {$arrivals eq "" || [lindex $measured 1] < [lindex $arrivals 1]} {
+      set arrivals $measured
+    }
+  }
+  if {$arrivals eq ""} {
+    unmeasured pin_budget "$partition/$::partition_clock_pin drives no cell inside $partition"
+  }
+  return $arrivals
+}
+
+# Stop here where the clock report reads the design
+if {[info exists ::flat_load_only] && $::flat_load_only} {
+  return
+}
 
 # Report the worst paths
 set report_file [file rootname $summary_file]_paths.txt
@@ -194,6 +535,72 @@ set total [sta::total_negative_slack -$side]
 set text [format "worst %.1f ps (limit %.1f ps), total %.1f ps over %d ends, %s to %s" $slack $slack_limit $total $failing $startpoint $endpoint]
 result [expr {$slack >= $slack_limit ? "PASS" : "FAIL"}] ${check}_slack $text
 
+# Report the worst port path of each interface
+set port_paths_file [file rootname $summary_file]_ports.txt
+file delete $port_paths_file
+dict for {group clocks} $timed_ports {
+  set ports {}
+  dict for {port_clock named} $clocks {
+    lappend ports {*}[dict values $named]
+  }
+  set inputs [ports_toward $ports input]
+  set outputs [ports_toward $ports output]
+  set worst ""
+  foreach {direction selection} [list -from $inputs -to $outputs] {
+    if {[llength $selection] == 0} {
+      continue
+    }
+    set path [lindex [find_timing_paths $direction $selection -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    if {$path ne "" && ($worst eq "" || [get_property $path slack] < [get_property [lindex $worst 0] slack])} {
+      set worst [list $path $direction $selection]
+    }
+  }
+  if {$worst eq ""} {
+    result INFO port_${check}_$group "no timed path"
+    continue
+  }
+  lassign $worst path direction selection
+  result INFO port_${check}_$group [format "worst %.1f ps, %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  report_checks $direction $selection -path_delay $side -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 >> $port_paths_file
+}
+
+# Sort the ends that miss by where their paths run: through a port, on a hop between levels,
+# inside a partition or inside the top
+if {$slack < $slack_limit} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay $side -slack_max [expr {$slack_limit - 1e-3}] \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set from [get_property $path startpoint]
+    set to [get_property $path endpoint]
+    set from_level [level_of [get_full_name $from]]
+    set to_level [level_of [get_full_name $to]]
+    if {[get_property $from is_port] || [get_property $to is_port]} {
+      set kind port
+    } elseif {$from_level ne $to_level} {
+      set kind hop
+    } elseif {$from_level eq "top"} {
+      set kind top
+    } else {
+      set kind partition
+    }
+    dict lappend misses $kind $path
+  }
+  foreach kind {port hop partition top} {
+    if {![dict exists $misses $kind]} {
+      continue
+    }
+    set paths [dict get $misses $kind]
+    set slacks [lmap each $paths { get_property $each slack }]
+    set path [lindex $paths [lsearch -exact -real $slacks [tcl::mathfunc::min {*}$slacks]]]
+    set total [tcl::mathop::+ {*}$slacks]
+    result INFO misses_$kind [format "%d ends, worst %.1f ps, total %.1f ps, %s to %s" [llength $paths] \
+      [get_property $path slack] $total [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # Stop here outside the functional mode. The clock checks' limits are the plan's slow-corner
 # figures, so the fast session prints the same figures for information.
 if {$mode ne "func"} {
@@ -208,64 +615,6 @@ proc clock_result {passed name text} {
   } else {
     result INFO $name $text
   }
-}
-
-# Take the sink's transition that the rising clock edge causes, which arrives before the one of the
-# falling edge whether or not the path inverts
-proc sink_arrivals {pin} {
-  set late_rise [get_property $pin arrival_max_rise]
-  set late_fall [get_property $pin arrival_max_fall]
-  foreach value [list $late_rise $late_fall] {
-    if {![string is double -strict $value] || abs($value) > 1e6} {
-      return {}
-    }
-  }
-  set edge [expr {$late_rise <= $late_fall ? "rise" : "fall"}]
-  set late [get_property $pin arrival_max_$edge]
-  set early [get_property $pin arrival_min_$edge]
-  if {![string is double -strict $early] || abs($early) > 1e6} {
-    return {}
-  }
-  return [list $late [expr {($late + $early) / 2.0}]]
-}
-
-# Find the clock sinks: every edge-triggered register and memory clock pin
-set clock [get_clocks -quiet $clock_name]
-if {$clock eq ""} {
-  unmeasured sinks "no clock $clock_name in $::env(FLAT_SDC)"
-}
-set sinks {}
-set unclocked {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set clocks [lmap pin_clock [get_property $pin clocks] { get_name $pin_clock }]
-  if {[llength $clocks] == 0} {
-    lappend unclocked [get_full_name $pin]
-  } elseif {$clock_name in $clocks} {
-    lappend sinks $pin
-  }
-}
-if {[llength $unclocked] > 0} {
-  unmeasured sinks "[llength $unclocked] register clock pins reached by no clock: [lrange $unclocked 0 4]"
-}
-
-# Count the memory clock pins among them against the macros of the netlist
-set macro_count 0
-set macro_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    incr macro_count
-    lappend macro_masters [[$inst getMaster] getName]
-  }
-}
-set macro_masters [lsort -unique $macro_masters]
-set memory_sinks 0
-foreach pin $sinks {
-  if {[get_property [get_property $pin instance] ref_name] in $macro_masters} {
-    incr memory_sinks
-  }
-}
-if {$memory_sinks != $macro_count || $memory_sinks == 0} {
-  unmeasured sinks "$memory_sinks memory clock pins on $clock_name, $macro_count macros ($macro_masters) in the netlist"
 }
 
 # Measure every sink, by level
@@ -319,53 +668,10 @@ clock_result [expr {$skew <= $skew_limit}] skew \
   [format "%.1f ps (limit %.1f ps), mid arrivals %.1f ps at %s to %.1f ps at %s" $skew $skew_limit \
     $earliest_mid $earliest_pin $latest_mid $latest_mid_pin]
 
-# Find the partition's budgeted clock-pin latency in its constraints
-set budgets {}
-foreach file $budget_files {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  foreach line [split $text \n] {
-    if {[regexp {^\s*set_clock_latency\s+(.*)$} $line -> arguments] && [string match *-source* $arguments]} {
-      if {![regexp {(?:^|\s)(-?[0-9.]+)(?:\s|$)} $arguments -> value]} {
-        unmeasured pin_budget "no value in '$line' of $file"
-      }
-      lappend budgets [list [file tail $file] $value]
-    }
-  }
-}
-if {[llength $budgets] == 0} {
-  unmeasured pin_budget "no set_clock_latency -source in [llength $budget_files] partition constraint files"
-}
-set budget_values [lsort -unique -real [lmap entry $budgets { lindex $entry 1 }]]
-if {[llength $budget_values] != 1} {
-  unmeasured pin_budget "the partition's constraints differ in their budget: $budgets"
-}
-set budget [lindex $budget_values 0]
-
-# Check the flat arrival at each partition's clock pin against the budget. The arrival is taken at
-# the cells that the pin drives inside the partition, so the partition's own wire from its pin is
-# counted in.
+# Check the flat arrival at each partition's clock pin against the budget
+set budget [partition_budget]
 foreach partition $partitions {
-  set net [get_nets -quiet $partition/$partition_clock_pin]
-  if {$net eq ""} {
-    unmeasured pin_budget "no net at $partition/$partition_clock_pin"
-  }
-  set arrival ""
-  foreach load [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"] {
-    if {![string match $partition/* [get_full_name $load]]} {
-      continue
-    }
-    set arrivals [sink_arrivals $load]
-    if {$arrivals eq ""} {
-      unmeasured pin_budget "no clock arrival at [get_full_name $load]"
-    }
-    set mid [lindex $arrivals 1]
-    set arrival [expr {$arrival eq "" ? $mid : min($arrival, $mid)}]
-  }
-  if {$arrival eq ""} {
-    unmeasured pin_budget "$partition/$partition_clock_pin drives no cell inside $partition"
-  }
+  set arrival [lindex [pin_arrivals $partition] 1]
   set offset [expr {$arrival - $budget}]
   clock_result [expr {abs($offset) <= $budget_tolerance}] pin_budget_$partition \
     [format "mid arrival %.1f ps against the budget of %.1f ps, %+.1f ps (limit %.1f ps)" $arrival $budget $offset $budget_tolerance]
