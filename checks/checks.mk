@@ -5,7 +5,7 @@
 # run several checks go on after a failure, so that every figure is reported, and fail at the end.
 
 CHECKS_DIR ?= $(BUILD)/$(TOP)/checks
-CHECK_LINES := grep -E "^(PASS|FAIL|INFO|Error|flat timing|cell mix)"
+CHECK_LINES := grep -E "^(PASS|FAIL|INFO|Error|flat timing|clock report|cell mix)"
 
 # Flat timing, one session for each corner and mode
 FLAT_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
@@ -59,12 +59,31 @@ cell_mix_all = $(call cell_mix_run,$(PARTITION)) || status=1; $(cell_mix_top) ||
 cell-mix: FORCE
 	@status=0; $(cell_mix_all) exit $$status
 
+# Clock report of each placement, one session for each corner, joined into one file
+CLOCK_TOP_DEF ?= $(BUILD)/$(TOP)/final.def
+CLOCK_PARTITION_DEF ?= $(BUILD)/$(PARTITION)/final.def
+CLOCK_REPORT := $(CHECKS_DIR)/clock_report.txt
+
+# Run one corner: $(1) corner
+clock_run = { mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/clock_report_$(1).txt && echo "[check] clock report $(1)" && \
+	$(call flat_env,$(1),func) FLAT_SUMMARY=$(CHECKS_DIR)/clock_report_$(1)_summary.txt \
+	CLOCK_REPORT=$(CHECKS_DIR)/clock_report_$(1).txt CLOCK_TOP_DEF=$(CLOCK_TOP_DEF) CLOCK_PARTITION_DEF=$(CLOCK_PARTITION_DEF) \
+	$(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report_$(1).log | $(CHECK_LINES); }
+
+clock-report: FORCE
+	@rm -f $(CLOCK_REPORT); status=0; \
+	$(call clock_run,slow) || status=1; $(call clock_run,fast) || status=1; \
+	if [ -s $(CHECKS_DIR)/clock_report_slow.txt ] && [ -s $(CHECKS_DIR)/clock_report_fast.txt ]; then \
+		cat $(CHECKS_DIR)/clock_report_slow.txt $(CHECKS_DIR)/clock_report_fast.txt > $(CLOCK_REPORT); \
+		echo "[check] clock report $(CLOCK_REPORT)"; \
+	fi; exit $$status
+
 # Every check of this fragment
 target-checks: FORCE
 	@status=0; $(flat_all) $(cell_mix_all) \
 	if [ $$status -ne 0 ]; then echo "target checks: FAIL, summaries in $(CHECKS_DIR)"; fi; exit $$status
 
-.PHONY: flat-timing cell-mix target-checks cell-mix-$(PARTITION) cell-mix-$(TOP)
+.PHONY: flat-timing clock-report cell-mix target-checks cell-mix-$(PARTITION) cell-mix-$(TOP)
 
 # Hold buffers of the top by path class, one session for each corner
 HOLD_ODB ?= $(BUILD)/$(TOP)/final.odb

@@ -83,9 +83,9 @@ CI_STEPS += route-check-$(TOP) gds-$(TOP) pin-order-$(TOP)
 # Each level hands off its GDS (the top's with the partitions merged in), abstract, Liberty of each
 # corner, netlists without and with the physical cells, extracted wires of each sign-off corner,
 # constraints and budget table of each mode, and the read-back of its views. The top adds the pin
-# order and the clock report of each placement from the flat timing of the assembled block. The
-# flat timing may fail a target and the views are still handed off, but its report must have been
-# written.
+# order and the clock report of each placement from the flat extracted block. The clock report may
+# fail a partition's pin budget and the views are still handed off, but it must have been written
+# for both corners.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
@@ -157,8 +157,8 @@ $(foreach level,$(PARTITION) $(TOP),$(eval $(call handoff_rules,$(level))))
 handoff-readback: $(HANDOFF)/$(PARTITION)/readback.txt $(HANDOFF)/$(TOP)/readback.txt
 
 handoff: handoff-$(PARTITION) handoff-$(TOP) pin-order-$(TOP)
-	-@$(MAKE) --no-print-directory flat-timing-slow-func
-	@test -s $(CHECKS_DIR)/flat_timing_slow_func.txt || { echo "[handoff] no clock report"; exit 1; }
-	cp $(TOP_BUILD)/pin_order.csv $(CHECKS_DIR)/flat_timing_slow_func.txt $(HANDOFF)/$(TOP)/
+	-@$(MAKE) --no-print-directory clock-report
+	@test -s $(CLOCK_REPORT) || { echo "[handoff] no clock report"; exit 1; }
+	cp $(TOP_BUILD)/pin_order.csv $(CLOCK_REPORT) $(HANDOFF)/$(TOP)/
 	@ls -l $(HANDOFF)/*
 .PHONY: handoff handoff-readback
