@@ -311,9 +311,8 @@ the assembled block on L20 (``make target-checks``).
        partition's slow timing at the fast corner, where hold reads better
        than it is.
      - Low
-     - None yet. Each corner of the top's views must be written with the
-       partition's view of the same corner. The functional ports have no arc
-       through a partition.
-     - None. The read-back of the hand-off checks the order of the corners'
-       clock to output, which these arcs do not break
-     - Open, seen in the logs of the views of L20
+     - Each corner of the top's views is now written with the partition's
+       view of the same corner, where the partition has one. The functional
+       ports have no arc through a partition.
+     - The views' logs name the Liberty each session reads
+     - Fixed in the views script, to be seen in the next build's views

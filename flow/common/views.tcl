@@ -1,6 +1,14 @@
 # Views of a hardened level
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+
+# Time the hardened blocks by their own view of this corner, where they have one
+if {[info exists ::env(CORNER)]} {
+  set ::env(MACRO_LIBS) [lmap lib $::env(MACRO_LIBS) {
+    set view [string map [list _slow.lib _$::env(CORNER).lib] $lib]
+    expr {[file exists $view] ? $view : $lib}
+  }]
+}
 source $flow_dir/common/setup.tcl
 set level $::env(LEVEL)
 set views_dir $build_dir/views
