@@ -60,6 +60,7 @@ STAGES_$(PARTITION) := floorplan place clock groute route
 SDC_INCLUDE_DIRS := /opt/signoff
 
 CI_STEPS :=
+CI_FUNCTION_STEPS :=
 
 # Layouts of the kit's cells, and the macros that have none and stay black boxes in the GDS
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -227,12 +228,26 @@ picture-route-$(PARTITION): doc/images/$(PARTITION)_route.png
 .PHONY: finish-$(PARTITION) gds-$(PARTITION) route-check-$(PARTITION) picture-route-$(PARTITION)
 
 # Continuous integration: the partition through detailed routing and its check, its GDS and
-# views, then the steps that fragments add
+# views, then the steps that fragments add. The function checks need no layout, so they run
+# beside the flows, and their log follows the flows' at the end.
 ci-flow: route-check-$(PARTITION) gds-$(PARTITION) views-$(PARTITION)
 
-ci: ci-flow
-	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
-	@echo "ci: done"
+CI_FUNCTION_LOG = $(BUILD)/ci-function.log
+
+ci:
+	@mkdir -p $(BUILD) && rm -f $(CI_FUNCTION_LOG).status
+	@( status=0; for step in $(CI_FUNCTION_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+		echo $$status > $(CI_FUNCTION_LOG).status ) > $(CI_FUNCTION_LOG) 2>&1 & \
+	status=0; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	if [ $$status -eq 0 ]; then \
+		for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || { status=1; break; }; done; \
+	fi; \
+	wait; \
+	echo "ci: function checks, run beside the flows"; cat $(CI_FUNCTION_LOG); \
+	if [ "$$(cat $(CI_FUNCTION_LOG).status 2>/dev/null)" != 0 ]; then echo "ci: function checks failed"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "ci: done"; else echo "ci: failed"; fi; \
+	exit $$status
 
 # Level fragments
 -include $(wildcard flow/$(TOP)/rules.mk)

@@ -1,7 +1,7 @@
 # Sign-off checks that continuous integration runs
 
 SIGNOFF_OUT := $(BUILD)/signoff-ci
-SIGNOFF_JOBS := 12
+SIGNOFF_JOBS := 10
 
 # Function checks of each level, on the sources alone
 SIGNOFF_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -44,5 +44,5 @@ signoff: gds-$(PARTITION) views-$(PARTITION) gds-$(TOP)
 
 .PHONY: signoff-lock signoff
 
-CI_STEPS += signoff-lock function-$(PARTITION) function-$(TOP) early-$(PARTITION) early-$(TOP) \
-	floorplan-check-$(PARTITION) floorplan-check-$(TOP)
+CI_STEPS += signoff-lock early-$(PARTITION) early-$(TOP) floorplan-check-$(PARTITION) floorplan-check-$(TOP)
+CI_FUNCTION_STEPS += function-$(PARTITION) function-$(TOP)
