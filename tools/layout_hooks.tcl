@@ -9,3 +9,9 @@ proc hold_net_layers {layers nets} {
 proc price_area {ratio} {
   set_opt_config -area_per_period $ratio
 }
+
+# Hold a net to a greatest routed length in microns, routed first and giving way last
+# (set_net_routing -max_length is the tool's own)
+proc hold_net_length {net length} {
+  set_net_routing -max_length $length $net
+}
