@@ -69,6 +69,7 @@ if {$routed_wns < 0 || $routed_hold_wns < 3 || [llength $early_pins] > 0} {
   # The setup margin covers the few picoseconds by which the sign-off's extraction reads the port
   # paths slower than the flow's.
   remove_fillers
+  hold_drops_straight
   global_route -start_incremental
 
   # Bring the early partition pins onto their budget

@@ -42,6 +42,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+hold_drops_straight
+
 # Route globally and stop on any overflow
 global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt -verbose
 
@@ -90,14 +92,59 @@ report_timing_summary $build_dir/reports/groute_first_timing.txt $build_dir/repo
 # thousand on the first routes, and a repair of all of them ran past 15 minutes. Only one round
 # is made, because a second one on the updated routes packs the band under column 2 far over
 # its tracks.
+#
+# The hops from the partitions are held out of hold timing until the finish stage. On global
+# routes the tree reached the landing registers about 50 ps later than on the extracted wires,
+# and the partition pins were not yet on their budget, so this stage padded 12,150 hops that met
+# hold on the final wires (run L20), and crowded the landing rows where the drops turn down to
+# their registers. Left in the timing unrepaired, their hold misses made setup repair take
+# itself back.
 global_route -start_incremental
 repair_design
+set partition_outputs [get_pins -of_objects [get_cells u_vault*] -filter "direction == output"]
+set_false_path -hold -through $partition_outputs
 set area_before_hold [cell_area]
-repair_hold_with_drops $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -few_cells -skip_buffer_removal
-repair_hold_with_drops $hold_margin
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -through $partition_outputs
 set hold_share [expr {100.0 * ([cell_area] - $area_before_hold) / [cell_area]}]
 puts [format "groute: hold repair added %.1f%% of the cell area" $hold_share]
+
+# Buffer every port that still meets logic
+#
+# The placement's port buffers are taken out again by the design repair as not paying for
+# themselves (60 ports in run L20), and held from the start they changed the placement (runs L17
+# and L23). They are put back now, after the last setup repair, beside the pin, and held. The
+# inputs here reach a gate that masks them, and the outputs come from the gates that force the
+# ready signals low in reset.
+proc is_port_stage {master} {
+  return [expr {[$master isBlock] || [regexp {^(BUF|INV|HB|DFF|SDF|ICG|DHL|DLL)} [$master getName]]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk apb_clk} || $net eq "NULL" || $net eq ""} {
+    continue
+  }
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT") && ![is_port_stage [[$iterm getInst] getMaster]]} {
+      set meets_logic 1
+    }
+  }
+  if {!$meets_logic} {
+    continue
+  }
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [sta::db_net_to_sta $net] \
+    -location [list [expr {$core_margin + 2.0}] $y] -buffer_name port_buffer -net_name port_buffer]
+  lappend port_buffers $buffer
+}
+set_dont_touch $port_buffers
+puts "groute: [llength $port_buffers] ports that meet logic get a buffer beside their pin"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_repaired.rpt
 check_placement

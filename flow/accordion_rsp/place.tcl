@@ -176,7 +176,8 @@ puts "place: $registered_ports ports registered beside their pins"
 # runs with -skip_buffer_removal, yet the design repair still takes most of these buffers out as
 # not paying for themselves, and 60 ports were left without one (run L20). Kept with dont_touch,
 # they left 14 router violations in the final stage (run L17), and another placement filled the
-# mouth of the first channel to 140% of its tracks (run L23).
+# mouth of the first channel to 140% of its tracks (run L23). The global route stage therefore
+# puts a held buffer back on each port that still meets logic, after its last setup repair.
 proc is_port_stage {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[is_flop $inst] || [regexp {^(ICG|BUF|INV|TIE)} $master] || [[$inst getMaster] isBlock]}]
@@ -457,9 +458,11 @@ dict for {column members} $column_rank {
 # up to 190 um stayed under 0.29 ns. A drop longer than relay_reach therefore gets a relay in the
 # rows below a partition of its column, the lowest that its driver reaches, until the rest is
 # within reach. The relays of one partition share relay_rows rows, every other row, in the order
-# of their pins, so that their via stacks stand apart as the hop registers' do.
+# of their pins, so that their via stacks stand apart as the hop registers' do. Packed into 8
+# rows at the top of a channel, they sent twice as many drops sideways in global routing as in
+# 16 rows (run L28).
 set relay_reach 200.0
-set relay_rows 8
+set relay_rows 16
 set relay_cell BUFx6f_ASAP7_75t_L
 set relay_width [expr {[[$db findMaster $relay_cell] getWidth] / double($dbu)}]
 set relay_gaps [dict create]

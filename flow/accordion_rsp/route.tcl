@@ -28,6 +28,8 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+hold_drops_straight
+
 # Route the guides again around the fill
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt
 

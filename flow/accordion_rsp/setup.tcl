@@ -121,3 +121,44 @@ proc report_watched_paths {stage file} {
   }
   close $channel
 }
+
+# Hold the drops straight
+#
+# Global routing sent about a tenth of the drops into the column channels and round the die's
+# east edge, with jogs of up to 60 um on M6 where the drops turn down to their registers, and
+# those drops broke the slew limit (runs L20 and L25 to L28). Each drop of 100 um or more is held to
+# its straight length and a little more, so that it is routed first and gives way last.
+proc hold_drops_straight {} {
+  set held 0
+  foreach net [[ord::get_db_block] getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || !([[$driver getMaster] isBlock] || [string match relay* [$driver getName]])} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set straight [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    if {$straight >= 100.0} {
+      hold_net_length [sta::db_net_to_sta $net] [expr {$straight + 15.0}]
+      incr held
+    }
+  }
+  puts "drops: $held drops held to their straight length"
+}
