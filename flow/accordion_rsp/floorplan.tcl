@@ -93,7 +93,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.5 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7 -snap_to_grid
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 4.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.0 -snap_to_grid
+
+# Lay the M8 straps at half the M9 pitch. The sign-off's static drop reached 1.549% on VDD over
+# u_vault6 (run L20), where the current ran up to 4 um along M8 and 1 um along M7 to each pin's
+# V6 array. Twice the M8 straps halve those runs and cost no signal track.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0 -snap_to_grid
 
 # Start the M9 straps 1 um in. At an offset of 3 um on the 481.68 um outline, the grid added a
 # last VDD strap 0.28 um from the last VSS strap, which the router reported as M9 spacing.
