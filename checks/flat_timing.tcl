@@ -180,7 +180,18 @@ proc keep_port_delay {command operation} {
 set ::clock_tree_built 0
 trace add execution set_input_delay enter keep_port_delay
 trace add execution set_output_delay enter keep_port_delay
+
+# Hold back the path delays, which are given after the port delays below
+set path_delay_commands {}
+foreach verb {set_max_delay set_min_delay} {
+  rename ::$verb ::flat_$verb
+  proc ::$verb {args} "lappend ::path_delay_commands \[linsert \$args 0 $verb\]"
+}
 read_sdc $::env(FLAT_SDC)
+foreach verb {set_max_delay set_min_delay} {
+  rename ::$verb {}
+  rename ::flat_$verb ::$verb
+}
 trace remove execution set_input_delay enter keep_port_delay
 trace remove execution set_output_delay enter keep_port_delay
 set ::clock_tree_built 1
@@ -321,6 +332,9 @@ foreach command $port_delay_commands {
   if {"-add_delay" in $options} {
     unmeasured port_reference "a port delay with -add_delay would keep the delay from the edge: [lrange $command 0 8]"
   }
+  if {"-clock_fall" in $options} {
+    unmeasured port_reference "a port delay from the falling edge has no reference arrival: [lrange $command 0 8]"
+  }
   set by_group {}
   foreach object $objects {
     set port [get_ports -quiet [get_full_name $object]]
@@ -400,6 +414,12 @@ proc arrival_spread {pins} {
     $nearest_pin $nearest_mid]
 }
 
+# Name a reference with the arrivals that its port delays take
+proc reference_text {pin} {
+  lassign [sink_arrivals $pin] late mid early
+  format "%s, late %.1f ps, mid %.1f ps, early %.1f ps" [get_full_name $pin] $late $mid $early
+}
+
 # Choose the reference of each interface and clock: by default the register nearest the mean over
 # all of the top's registers on the clock, which the integration notes and the top's sign-off take,
 # or with FLAT_PORT_REFERENCE=interface the one nearest the mean at the interface's port registers
@@ -422,15 +442,15 @@ dict for {group clocks} $timed_ports {
       [dict size $ports] $count $earliest $latest $mean]
     if {$port_reference eq "interface"} {
       dict set references $group $port_clock $pin
-      append text [format ", reference %s at %.1f ps" [get_full_name $pin] $pin_mid]
+      append text ", reference [reference_text $pin]"
     } else {
       if {![dict exists $top_references $port_clock]} {
         lassign [arrival_spread [dict values [dict get $top_registers $port_clock]]] \
           top_count top_earliest top_mean top_latest top_pin top_mid
         dict set top_references $port_clock $top_pin
         result INFO reference_$port_clock [format \
-          "%d registers of the top, mid arrival %.1f to %.1f ps, mean %.1f ps, reference %s at %.1f ps" \
-          $top_count $top_earliest $top_latest $top_mean [get_full_name $top_pin] $top_mid]
+          "%d registers of the top, mid arrival %.1f to %.1f ps, mean %.1f ps, reference %s" \
+          $top_count $top_earliest $top_latest $top_mean [reference_text $top_pin]]
       }
       dict set references $group $port_clock [dict get $top_references $port_clock]
     }
@@ -438,10 +458,189 @@ dict for {group clocks} $timed_ports {
   }
 }
 
-# Give every port delay of the constraints again, from its interface's reference
+# Give every port delay of the constraints again against the ideal clock, moved by the reference's
+# clock arrival: the late arrival for -max and the early one for -min. The sign-off's timer counts
+# a reference pin that way, without credit for the clock path shared with the port register, while
+# this timer takes the early arrival with that credit, so the arrival goes in as a number.
+set moved_delays {{} {}}
+set moved_ports {}
 foreach entry $port_delays {
   lassign $entry verb options delay_clock value group ports
-  $verb {*}$options -clock $delay_clock -reference_pin [dict get $references $group $delay_clock] $value $ports
+  lassign [sink_arrivals [dict get $references $group $delay_clock]] late mid early
+  set sides [lsearch -all -inline -regexp $options {^-(max|min)$}]
+  if {[llength $sides] == 0} {
+    set sides {-max -min}
+  }
+  set kept [lsearch -all -inline -not -regexp $options {^-(max|min)$}]
+  foreach side $sides {
+    set arrival [expr {$side eq "-max" ? $late : $early}]
+    set input [expr {$verb eq "set_input_delay"}]
+    set moved [expr {$input ? $value + $arrival : $value - $arrival}]
+    foreach port $ports {
+      dict set moved_ports [get_full_name $port] [string range $side 1 end] [list $delay_clock $arrival]
+    }
+
+    # Raise an input's -max before its -min and lower an output's -min before its -max, so that
+    # -min never passes -max on the way
+    set pass [expr {$input == ($side eq "-max") ? 0 : 1}]
+    lset moved_delays $pass end+1 [list $verb {*}$kept -clock $delay_clock $side $moved $ports]
+  }
+}
+foreach command [concat {*}$moved_delays] {
+  {*}$command
+}
+
+# Split a path delay command into its arguments, the places of its value and of its -to list, and
+# the -from and -through lists in the form that find_timing_paths takes
+proc parse_path_delay {command} {
+  set arguments [lrange $command 1 end]
+  set value_index -1
+  set to_index -1
+  set scope {}
+  set ignores_latency 0
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set argument [lindex $arguments $index]
+    if {[regexp {^-(?:rise_|fall_)?(from|through|to)$} $argument -> point]} {
+      incr index
+      if {$point eq "to"} {
+        if {$to_index >= 0} {
+          unmeasured path_delay "more than one -to list: [lrange $command 0 8]"
+        }
+        set to_index $index
+      } else {
+        lappend scope -$point [lindex $arguments $index]
+      }
+    } elseif {$argument eq "-comment"} {
+      incr index
+    } elseif {$argument eq "-ignore_clock_latency"} {
+      set ignores_latency 1
+    } elseif {![string match -* $argument] || [string is double -strict $argument]} {
+      if {$value_index >= 0} {
+        unmeasured path_delay "cannot read '[lrange $command 0 8] ...'"
+      }
+      set value_index $index
+    }
+  }
+  if {$value_index < 0} {
+    unmeasured path_delay "no value in '[lrange $command 0 8] ...'"
+  }
+  return [list $arguments $value_index $to_index $scope $ignores_latency]
+}
+
+# Name an object of a command and its kind: Port, Clock, Pin and so on
+proc object_name {object} {
+  if {[regexp {_p_(\w+)$} $object -> kind]} {
+    return [list [expr {$kind eq "Clock" ? [get_name $object] : [get_full_name $object]}] $kind]
+  }
+  foreach kind {Port Clock Pin} command {get_ports get_clocks get_pins} {
+    if {[$command -quiet $object] ne ""} {
+      return [list $object $kind]
+    }
+  }
+  return [list $object other]
+}
+
+# Show the start of a command with its objects by name
+proc command_text {command} {
+  join [lmap word [lrange $command 0 8] {
+    lmap element $word { expr {[regexp {_p_\w+$} $element] ? [lindex [object_name $element] 0] : $element} }
+  }]
+}
+
+# List the moved ports of one direction and side on the given clocks, or on every clock
+proc moved_ports_toward {direction side clocks} {
+  set found {}
+  dict for {name sides} $::moved_ports {
+    if {[dict exists $sides $side] && ([llength $clocks] == 0 || [lindex [dict get $sides $side] 0] in $clocks)
+        && [get_property [get_ports $name] direction] eq $direction} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Give the path delays again. A path delay to an output port takes off the port's output delay,
+# which now holds the reference's arrival, so that arrival comes off the path delay as well.
+set named_outputs {}
+set open_path_delays {}
+foreach command $path_delay_commands {
+  lassign [parse_path_delay $command] arguments value_index to_index scope ignores_latency
+  set verb [lindex $command 0]
+  set side [expr {$verb eq "set_max_delay" ? "max" : "min"}]
+  set scope_key [lmap {point objects} $scope { list $point [lsort [lmap object $objects { lindex [object_name $object] 0 }]] }]
+  if {$to_index < 0} {
+    $verb {*}$arguments
+    lappend open_path_delays [list $command $side $scope $scope_key all {} $ignores_latency]
+    continue
+  }
+  set value [lindex $arguments $value_index]
+  set by_arrival {}
+  set to_clocks {}
+  foreach object [lindex $arguments $to_index] {
+    lassign [object_name $object] name kind
+    set arrival 0.0
+    if {$kind eq "Port" && [dict exists $moved_ports $name $side]
+        && [get_property [get_ports $name] direction] eq "output"} {
+      set arrival [lindex [dict get $moved_ports $name $side] 1]
+      dict set named_outputs $scope_key $name 1
+    } elseif {$kind eq "Clock"} {
+      lappend to_clocks $name
+    }
+    dict lappend by_arrival $arrival $object
+  }
+  dict for {arrival objects} $by_arrival {
+    set moved [lreplace $arguments $value_index $value_index [expr {$value - $arrival}]]
+    $verb {*}[lreplace $moved $to_index $to_index $objects]
+  }
+  if {[llength $to_clocks] > 0 || $ignores_latency} {
+    lappend open_path_delays [list $command $side $scope $scope_key $to_clocks \
+      [list -to [lindex $arguments $to_index]] $ignores_latency]
+  }
+}
+
+# Stop where a path delay may end at a moved output that it does not name, or start at a moved
+# input while it ignores clock latency, because those paths would not be counted as at sign-off
+foreach entry $open_path_delays {
+  lassign $entry command side scope scope_key to_clocks to ignores_latency
+  if {[llength $to_clocks] > 0} {
+    set outputs {}
+    foreach name [moved_ports_toward output $side [expr {$to_clocks eq "all" ? {} : $to_clocks}]] {
+      if {![dict exists $named_outputs $scope_key $name]} {
+        lappend outputs $name
+      }
+    }
+    if {[llength $outputs] > 0
+        && [llength [find_timing_paths {*}$scope -to [get_ports $outputs] -path_delay $side -group_path_count 1]] > 0} {
+      unmeasured path_delay "a path under '[command_text $command]' ends at a moved output delay that it does not name"
+    }
+  }
+  if {!$ignores_latency} {
+    continue
+  }
+  set inputs {}
+  set from_clocks {}
+  set selection {}
+  foreach {point objects} $scope {
+    if {$point eq "-through"} {
+      lappend selection -through $objects
+      continue
+    }
+    foreach object $objects {
+      lassign [object_name $object] name kind
+      if {$kind eq "Port" && [dict exists $moved_ports $name $side]} {
+        lappend inputs $name
+      } elseif {$kind eq "Clock"} {
+        lappend from_clocks $name
+      }
+    }
+  }
+  if {[llength $from_clocks] > 0 || "-from" ni $scope} {
+    lappend inputs {*}[moved_ports_toward input $side $from_clocks]
+  }
+  if {[llength $inputs] > 0 && [llength [find_timing_paths -from [get_ports [lsort -unique $inputs]] {*}$selection \
+      {*}$to -path_delay $side -group_path_count 1]] > 0} {
+    unmeasured path_delay "a path under '[command_text $command]' starts at a moved input delay and ignores clock latency"
+  }
 }
 
 # Show the means that the constraints' helper and the top's own sign-off take, over the registers
@@ -535,35 +734,36 @@ set total [sta::total_negative_slack -$side]
 set text [format "worst %.1f ps (limit %.1f ps), total %.1f ps over %d ends, %s to %s" $slack $slack_limit $total $failing $startpoint $endpoint]
 result [expr {$slack >= $slack_limit ? "PASS" : "FAIL"}] ${check}_slack $text
 
-# Report the worst port path of each interface
+# Report the worst port path of each interface, for setup and hold at either corner, to compare
+# with the sign-off's corner of the same name
 set port_paths_file [file rootname $summary_file]_ports.txt
 file delete $port_paths_file
-dict for {group clocks} $timed_ports {
-  set ports {}
-  dict for {port_clock named} $clocks {
-    lappend ports {*}[dict values $named]
-  }
-  set inputs [ports_toward $ports input]
-  set outputs [ports_toward $ports output]
-  set worst ""
-  foreach {direction selection} [list -from $inputs -to $outputs] {
-    if {[llength $selection] == 0} {
+foreach {port_side port_check} {max setup min hold} {
+  dict for {group clocks} $timed_ports {
+    set ports {}
+    dict for {port_clock named} $clocks {
+      lappend ports {*}[dict values $named]
+    }
+    set worst ""
+    foreach {direction selection} [list -from [ports_toward $ports input] -to [ports_toward $ports output]] {
+      if {[llength $selection] == 0} {
+        continue
+      }
+      set path [lindex [find_timing_paths $direction $selection -path_delay $port_side -group_path_count 1 -sort_by_slack] 0]
+      if {$path ne "" && ($worst eq "" || [get_property $path slack] < [get_property [lindex $worst 0] slack])} {
+        set worst [list $path $direction $selection]
+      }
+    }
+    if {$worst eq ""} {
+      result INFO port_${port_check}_$group "no timed path"
       continue
     }
-    set path [lindex [find_timing_paths $direction $selection -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-    if {$path ne "" && ($worst eq "" || [get_property $path slack] < [get_property [lindex $worst 0] slack])} {
-      set worst [list $path $direction $selection]
-    }
+    lassign $worst path direction selection
+    result INFO port_${port_check}_$group [format "worst %.1f ps, %s to %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks $direction $selection -path_delay $port_side -format full_clock_expanded -fields {slew cap fanout} \
+      -digits 1 >> $port_paths_file
   }
-  if {$worst eq ""} {
-    result INFO port_${check}_$group "no timed path"
-    continue
-  }
-  lassign $worst path direction selection
-  result INFO port_${check}_$group [format "worst %.1f ps, %s to %s" [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  report_checks $direction $selection -path_delay $side -format full_clock_expanded -fields {slew cap fanout} \
-    -digits 1 >> $port_paths_file
 }
 
 # Sort the ends that miss by where their paths run: through a port, on a hop between levels,
