@@ -161,8 +161,8 @@ Flat paths that miss
 
 The only misses are the 80 frame outputs in the flow's timer, worst -9.2 ps
 (``u_tail_sealer.lane[3].flit[25]`` to ``frame_data[409]``, total -262.6 ps). The top alone shows
-them too, and the sign-off's timer passes them, as explained above, so they are for the layout
-owner once the project settles which timer's count of the reference it holds to. No hop and no path inside
+them too, and the sign-off's timer passes them, as explained above. Counted as the sign-off counts
+them, they meet by 33.1 ps (section Port delays counted as at sign-off). No hop and no path inside
 a partition misses in either mode at either corner. With ``FLAT_SLACK_LIMIT_PS=30`` the slow session
 found 745 port ends, 114 ends inside the partitions (worst +14.2 ps,
 ``u_vault1/u_slot_table.cand_index[1]`` to ``cand_index[5]``) and 5 ends inside the top (worst
@@ -271,11 +271,225 @@ from the others, so the chain runs to that edge and back twice. Those three stag
 106.8 ps over budget. Without it the latest sink would be the same flop in ``u_vault2`` at
 543.7 ps.
 
+Port delays counted as at sign-off
+----------------------------------
+
+``checks/flat_timing.tcl`` no longer gives the port delays with ``-reference_pin``. It gives each
+one against the ideal clock, with the clock arrival of the reference register added as a number:
+the late arrival for a ``-max`` delay and the early arrival for a ``-min`` delay, measured in the
+session. That is how the sign-off's timer counts the reference, and its reports show it. At the
+fast corner ``apb_wdata[30]`` is launched at 36.9 ps, the early arrival of its reference (mid
+40.0 ps). At the slow corner ``vault3_data[30]`` is launched at 488.6 ps and ``apb_ready`` is
+required against 67.1 ps, both late arrivals (mids 455.4 and 61.7 ps). No report shows an
+output's ``-min`` delay, but another arrival would move those slacks by 65.5 ps, and they agree
+below. The slow session's references::
+
+    INFO reference_clk: 8163 registers of the top, mid arrival 437.1 to 478.1 ps, mean 450.6 ps, reference u_landing_column2.vault[1].lane[3].flit[51]$_DFF_P_/CLK, late 483.4 ps, mid 450.6 ps, early 417.9 ps
+    INFO reference_apb_clk: 164 registers of the top, mid arrival 61.4 to 62.9 ps, mean 62.2 ps, reference u_apb_registers.slverr_q$_DFF_P_/CLK, late 67.6 ps, mid 62.2 ps, early 56.7 ps
+
+A path delay to an output port subtracts the port's output delay value in both timers. In a
+session that moved the port delays alone, the functional bound from ``rst_n`` to ``vault0_ready``
+met by +624.6 ps flat against +139.2 ps at sign-off. The session therefore holds the path delays back while
+it reads the constraints and gives each one again less the arrival in the output delays that it
+names, after which that path meets by +141.2 ps. A path delay that could reach a port delay without
+naming it fails the run (user guide of the checks, section Port references).
+
+The runs, on the same four files of L20 as above, with the clock report to confirm that it reads
+the design as before (its report is unchanged)::
+
+    make flat-timing <the same four> CHECKS_DIR=build/flat-n/final
+    make clock-report <the same four and two DEFs> CHECKS_DIR=build/flat-n/final
+
+The slow ``func`` session now passes setup at +9.4 ps (``vault2_data[127]``) and fails only its
+clock checks, which are unchanged. The other three sessions pass. The tables give the worst port
+path of each interface. Before is the run above, after is this one, and the sign-off is the top's
+whole sign-off run of L20 (its slack at every endpoint, at ``SS`` and ``FF``).
+
+.. list-table:: Worst port path of each interface, functional mode, ps
+   :header-rows: 1
+
+   * - Interface
+     - Setup, slow, before
+     - Setup, slow, after
+     - Setup, ``SS``, sign-off
+     - Hold, fast, before
+     - Hold, fast, after
+     - Hold, ``FF``, sign-off
+   * - Vault 0, 1, 2, 3
+     - +10.5, +10.6, +9.4, +11.3
+     - +10.5, +10.6, +9.4, +11.3
+     - +14.2, +14.0, +13.0, +9.2
+     - +33.2, +32.9, +34.6, +34.2
+     - +33.2, +32.9, +34.6, +34.2
+     - +29.9, +29.9, +31.3, +34.7
+   * - Vault 4, 5, 6, 7
+     - +31.3, +38.8, +25.5, +12.0
+     - +31.3, +38.8, +31.1, +12.0
+     - +32.7, +39.3, +31.5, +12.9
+     - +26.9, +31.0, +27.5, +24.1
+     - +26.9, +31.0, +27.5, +24.1
+     - +24.9, +28.8, +25.4, +21.4
+   * - Frames
+     - -9.2
+     - +33.1
+     - +35.5
+     - +25.7
+     - +25.7
+     - +24.5
+   * - APB
+     - +5773.3
+     - +5773.7
+     - +5777.5
+     - +10.3
+     - +10.3
+     - +9.9
+   * - Test
+     - no path
+     - no path
+     - no path
+     - +13.5
+     - +13.5
+     - +12.6
+
+.. list-table:: Worst port path of each interface, shift mode, ps
+   :header-rows: 1
+
+   * - Interface
+     - Setup, slow, before
+     - Setup, slow, after
+     - Setup, ``SS``, sign-off
+     - Hold, fast, before
+     - Hold, fast, after
+     - Hold, ``FF``, sign-off
+   * - Vault 0, 1, 2, 3
+     - +686.7, +696.1, +722.3, +747.7
+     - +752.2, +761.6, +787.9, +813.2
+     - +750.2, +760.4, +788.2, +812.9
+     - +33.2, +32.9, +34.6, +30.6
+     - +33.2, +32.9, +34.6, +34.2
+     - +29.9, +29.9, +31.3, +34.7
+   * - Vault 4, 5, 6, 7
+     - +763.4, +751.3, +763.8, +703.4
+     - +828.9, +816.8, +829.4, +769.0
+     - +830.8, +816.2, +829.6, +769.3
+     - +22.5, +18.2, +12.1, +24.1
+     - +26.9, +31.0, +27.5, +24.1
+     - +24.9, +28.8, +25.4, +21.4
+   * - Frames
+     - +2636.8
+     - +2679.1
+     - +2681.5
+     - +25.7
+     - +25.7
+     - +24.5
+   * - APB
+     - +907.6
+     - +918.5
+     - +919.6
+     - +10.3
+     - +10.3
+     - +9.9
+   * - Test
+     - +1333.0
+     - +1385.2
+     - +1427.8
+     - +13.5
+     - +13.5
+     - +12.6
+
+The shift setup paths of the vaults run from ``rst_n`` to ``vault<i>_ready``, port to port. The
+same paths were the worst hold paths of vaults 3 to 6 before, about 44 ps short of the sign-off,
+and now meet by +55.7 to +74.3 ps against +55.7 to +74.8 ps at sign-off. Each session now also reports the other side of its corner, which had no before figures:
+
+.. list-table:: Worst port path of each interface, the other side of each corner, ps
+   :header-rows: 1
+
+   * - Interface
+     - Hold, slow, flat
+     - Hold, ``SS``, sign-off
+     - Setup, fast, ``func``, flat
+     - Setup, ``FF``, ``func``, sign-off
+     - Setup, fast, ``shift``, flat
+     - Setup, ``FF``, ``shift``, sign-off
+   * - Vault 0, 1, 2, 3
+     - +102.2, +108.6, +94.6, +103.6
+     - +93.6, +102.6, +88.0, +101.0
+     - +192.5, +192.8, +191.6, +193.2
+     - +194.9, +195.7, +192.6, +190.3
+     - +842.2, +848.9, +864.9, +884.0
+     - +839.9, +847.4, +864.7, +883.2
+   * - Vault 4, 5, 6, 7
+     - +63.6, +79.7, +63.8, +68.6
+     - +61.3, +76.6, +60.7, +64.3
+     - +197.8, +201.0, +198.8, +193.1
+     - +198.4, +200.9, +198.6, +192.6
+     - +894.1, +897.0, +905.1, +873.0
+     - +894.2, +896.7, +905.2, +873.2
+   * - Frames
+     - +93.3
+     - +91.5
+     - +182.7
+     - +184.3
+     - +2828.7
+     - +2830.3
+   * - APB
+     - +37.8
+     - +36.5
+     - +5884.0
+     - +5885.7
+     - +949.2
+     - +949.8
+   * - Test
+     - +48.7
+     - +47.0
+     - no path
+     - no path
+     - +2189.3
+     - +2200.6
+
+Hold at the slow corner is the same in both modes, in both timers. The flat figures agree with the
+sign-off to within 4.3 ps, except for these interface figures:
+
+- The hold of vaults 0, 1 and 2 at the slow corner is 8.6, 6.0 and 6.6 ps higher flat, on
+  ``vault<i>_valid`` into the enable of the vault's beat clock gate. The same paths agree to
+  3.4 ps at the fast corner.
+- The shift setup of the test ports is 42.6 ps lower flat at the slow corner (11.3 ps at the fast
+  corner), on ``scan_out[2]``. The sign-off starts that path at ``u_vault2/scan_out[3]`` in the
+  partition's timing view, and the flat session at the last register of the chain inside
+  ``u_vault2``, so this compares the view with the partition's netlist, not the port count. It was
+  not examined further.
+
+Every port end was also compared on its own, where both timers gave the same startpoint as the
+worst, about 1,880 ends for each side, corner and mode. At the fast corner 5 of them in the
+functional mode and 16 in shift differ by more than 5 ps, all but three on scan and ``rst_n`` ends.
+At the slow corner 161 setup and 372 hold ends of the functional mode differ by 5 to 11.3 ps, and
+all but two of them come out with the slower data path flat (less setup slack, more hold slack,
+the medians -2.1 and +3.0 ps). The worst are ``frame_valid[1]`` (setup -11.3 ps) and the lane 0 and
+lane 3 frame outputs. The sign-off extracts the layout's wires itself. Its clock tree is about 5 ps
+later, as above, and the leaf net that clocks ``u_vault0``'s beat clock gate, for one, holds 7.7 fF
+against 7.1 fF in the flow's extraction. The scan ends (``scan_out[8]`` hold +20.3 ps,
+``scan_out[10]`` and ``scan_out[9]`` setup -15.8 and -15.1 ps in shift) and the ends of ``rst_n``'s
+long paths into the reset pipelines (setup -23.3 to +15.7 ps in shift) differ the most, all with
+hundreds of picoseconds to spare. No port path misses in either timer.
+
+The check still fails on a real miss. With ``frame_credit`` given ``-min -30`` in a copy of the
+functional constraints, the fast ``func`` session, which passes otherwise, failed with exit code 1::
+
+    FAIL hold_slack: worst -4.3 ps (limit 0.0 ps), total -4.3 ps over 1 ends, frame_credit to u_credit_counter.credit_pulse$_DFF_P_/D
+    INFO misses_port: 1 ends, worst -4.3 ps, total -4.3 ps, frame_credit to u_credit_counter.credit_pulse$_DFF_P_/D
+
+With the frame outputs at ``-max 395``, 40 ps over the budget, the slow session failed setup by
+-6.9 ps over 41 ends, and a ``set_max_delay 700 -to [get_clocks clk]`` added to the constraints
+stopped the run with ``FAIL path_delay``.
+
 Not checked and open
 --------------------
 
-- The frame outputs' slack depends on how a timer counts the reference register, as above. The
-  flat check uses the flow's timer and fails on them. The sign-off passes them.
+- The flat check now counts the reference register as the sign-off does. The top's own flow still
+  times its port delays with ``-reference_pin`` in the flow's timer, which left the frame outputs
+  at -9.2 ps on L20, 44.7 ps short of the sign-off.
+- At the slow corner one port end in seven differs from the sign-off by 5 to 11 ps, and scan and
+  ``rst_n`` ends by up to 27 ps (section Port delays counted as at sign-off).
 - The port registers of vaults 0 to 3 arrive 18 to 26 ps after the reference at the slow corner.
   The integration notes give the reference as the requirement, which the vault inputs meet.
 - At the fast corner the partitions' clock pins arrive about 88 ps before the 300 ps that the
