@@ -506,8 +506,12 @@ row stands over a partition, so a drop longer than 200 um gets a relay buffer
 in the rows below a partition of its column: vault 1's drops below
 ``u_vault4``, vault 2's below ``u_vault5`` and ``u_vault7``, and vault 5's
 below ``u_vault7``, 2,148 relays in all. A drop or relayed segment still
-crosses a whole partition, 154 to 191 um, which leaves a few pins over the
-limit.
+crosses a whole partition, 154 to 191 um. Such a segment meets the limit only
+if it runs straight, so every drop of 100 um or more is held to its straight
+length at each global route, and the relays of a partition are spread over 16
+rows. The last segments of vault 1's drops, 188 um from the channel above
+``u_vault6`` to the landing of column 2, are the heaviest, and the finish
+stage gives the relays of the drops over 45 fF a BUFx10.
 
 Layers and power
 ----------------
@@ -515,7 +519,9 @@ Layers and power
 A partition routes on M1 to M6 and brings its supply out on M6. The top
 routes signals to M7. Its supply straps on M7 land on the partitions' M6
 pins, and a mesh on M8 and M9 carries the supply, with the M9 straps as the
-top's supply pins.
+top's supply pins. The M8 straps stand at half the M9 pitch (5.4 um), which
+shortens the M8 and M7 runs to each partition pin, since the sign-off draws a
+partition's current at the middle of its pins.
 
 The static IR drop limit of 2% for each rail is divided between the
 levels, because their drops add. A partition gets 0.5% and the top 1.5%. Each
@@ -595,9 +601,13 @@ Hold is the risk on these hops, because the two ends sit on different trees,
 each about 500 ps long, and 5% OCV on both takes most of the margin. About
 5,600 hop bits cross between the levels (534 out of and about 160 into each
 partition), and the FLIT drops from the bottom row have almost no wire. Hold
-repair pads each drop at its landing end, on global routes, once the relays
-and the routes are known. The runs record the hold buffers' share of the
-assembled block's cell area against the limit of 7%.
+repair pads each drop at its landing end on extracted wires, in the finish
+stage, once the partition pins are on their budget. On global routes the
+tree reached the landings 50 ps late, and padding the drops there put 12,150
+buffers on hops that met hold on the final wires. The specification's limit
+of 7% on hold buffers is read against the assembled block's cell area (the
+partition counted eight times and the top once), and the runs report both
+levels' own shares as well.
 
 Budgets
 =======

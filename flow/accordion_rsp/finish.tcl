@@ -47,7 +47,27 @@ foreach pin [get_pins [lmap name [dict keys $partition_grid] { format "%s/clk" $
   puts [format "finish: %s clocked at %.1f ps on the extracted wires" [get_full_name $pin] $arrival]
 }
 
-if {$routed_wns < 0 || $routed_hold_wns < 3 || [llength $early_pins] > 0} {
+# Find the relays that drive the heaviest drops
+#
+# The sign-off read the slowest drop ends up to 0.6 ps over the 0.32 ns limit, where the flow's
+# timing read them near 0.2 ns (runs L29 and L31). The sign-off's extraction gave a relayed drop
+# of 186 um 65 fF (run L20), and the flow's gives such drops 46 to 49 fF, so the flow's slew can't
+# pick them but their load can. The drop ends over 0.29 ns at sign-off were all those of vault
+# 1's relays above u_vault6, the heaviest drops here. A relay whose drop carries more than
+# relay_load_limit takes a larger buffer in the repair below; BUFx12f relays in that channel left
+# 860 router violations (run L32).
+set relay_load_limit 45.0
+set strong_relay_cell BUFx10_ASAP7_75t_L
+set heavy_relays {}
+foreach relay [get_cells -quiet relay*] {
+  set drop [get_nets -of_objects [get_pins -of_objects $relay -filter "direction == output"]]
+  if {[get_property $drop capacitance] > $relay_load_limit} {
+    lappend heavy_relays $relay
+  }
+}
+puts "finish: [llength $heavy_relays] relays drive drops of more than $relay_load_limit fF"
+
+if {$routed_wns < 0 || $routed_hold_wns < 3 || [llength $early_pins] > 0 || [llength $heavy_relays] > 0} {
   # Note each cell's place and each net's pins before repair
   proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -90,6 +110,11 @@ if {$routed_wns < 0 || $routed_hold_wns < 3 || [llength $early_pins] > 0} {
         -buffer_name partition_clock_delay -net_name partition_clock_delay
     }
     puts "finish: [get_full_name $pin] takes $count delay buffers"
+  }
+  foreach relay $heavy_relays {
+    unset_dont_touch $relay
+    replace_cell $relay $strong_relay_cell
+    set_dont_touch $relay
   }
   set routed_setup_margin 5
   repair_timing -setup -setup_margin $routed_setup_margin -skip_buffer_removal
