@@ -128,8 +128,15 @@ set slvt_share [expr {100.0 * $slvt / $cells}]
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 result [expr {$slvt_share <= $slvt_limit ? "PASS" : "FAIL"}] slvt_$level \
   [format "%.2f%% of cells (limit %.1f%%), %d of %d" $slvt_share $slvt_limit $slvt $cells]
-result [expr {$hold_share < $hold_limit ? "PASS" : "FAIL"}] hold_buffers_$level \
-  [format "%.2f%% of cell area (limit under %.1f%%), %d buffers of %.1f um2 in %.1f um2" $hold_share $hold_limit $hold_buffers $hold_area $cell_area]
+# Report a level that holds partitions by its share alone, because the limit applies to the
+# assembled block, which is checked below
+if {$partitions > 0} {
+  result INFO hold_buffers_$level \
+    [format "%.2f%% of the level's own cell area (the limit applies to the assembled block), %d buffers of %.1f um2 in %.1f um2" $hold_share $hold_buffers $hold_area $cell_area]
+} else {
+  result [expr {$hold_share < $hold_limit ? "PASS" : "FAIL"}] hold_buffers_$level \
+    [format "%.2f%% of cell area (limit under %.1f%%), %d buffers of %.1f um2 in %.1f um2" $hold_share $hold_limit $hold_buffers $hold_area $cell_area]
+}
 set figures [list cells $cells cell_area_um2 [format %.3f $cell_area] slvt_cells $slvt \
   hold_buffers $hold_buffers hold_area_um2 [format %.3f $hold_area] physical_cells $physical macros $macros partitions $partitions]
 
