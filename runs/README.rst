@@ -116,12 +116,27 @@ marked (s). A dash means that the run did not reach or did not record the figure
    L24, top, 2026-12-21 21:25, final, +5.1, 0, +8.3, -, 0, -, -
    L20 whole sign-off, top, 2026-12-21 23:21, whole sign-off, +5.7 (sign-off), 0 (sign-off), +8.1 (sign-off), -, 0, "9,308.9", "21,828 (s)"
    L24 sign-off, top, 2026-12-21 21:40, "sign-off timing, electrical", -8.1 (sign-off), -315 (sign-off), +7.8 (sign-off), -, 0, -, -
+   L25, top, 2026-12-22 01:30, route (stopped), -252.3 (groute), "-70,455 (groute)", -31.8 (groute), -, -, -, -
+   L26, top, 2026-12-22 01:45, final, +5.8, 0, +8.2, -, 0, -, -
+   L27, top, 2026-12-22 01:47, final, +5.2, 0, +8.1, -, 0, "8,298.3", "60,759"
+   L27 sign-off, top, 2026-12-22 02:20, "sign-off timing, electrical", +14.2 (sign-off), 0 (sign-off), +1.5 (sign-off), -, 0, -, -
+   L28, top, 2026-12-22 02:00, final, +10.3, 0, +8.4, -, 0, -, -
+   L29, top, 2026-12-22 02:12, final, +24.4, 0, +8.3, -, 0, "8,068.4", "60,251"
+   L29 sign-off, top, 2026-12-22 02:39, "sign-off timing, electrical", +23.8 (sign-off), 0 (sign-off), +8.1 (sign-off), -, 0, -, -
+   L30, top, 2026-12-22 02:26, final (L29's flow from main), +24.4, 0, +8.3, -, 0, "8,068.4", "60,251"
+   L31, top, 2026-12-22 02:38, final, +5.3, 0, +8.3, -, 0, "8,073.5", "60,098"
+   L31 sign-off, top, 2026-12-22 03:01, "sign-off timing, electrical, grid, IR", +14.7 (sign-off), 0 (sign-off), +8.1 (sign-off), -, 0, -, -
+   L32, top, 2026-12-22 02:55, route (stopped), -54.1 (groute), -283 (groute), -23.2 (groute), -, "860, not converging", -, -
+   L33, top, 2026-12-22 03:16, final, +5.3, 0, +8.3, -, 0, -, -
+   L33 sign-off, top, 2026-12-22 03:12, "sign-off timing, electrical", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, -, -
 
 Rows S1 to S4 are the partition at 56 slots, described in ``vault_partition-slots-56.rst``,
 rows L1 to L10 the top with its landing stages, described in ``accordion_rsp-landing-stages.rst``,
 rows L11 to L16 the top on the 56-slot partition, described in ``accordion_rsp-first-route.rst``,
-and rows L18 to L24 the relays on the top's long drops and the reset removal, described in
-``accordion_rsp-relays-and-removal.rst``. L20 is the layout of commit ``fe752bb``.
+rows L18 to L24 the relays on the top's long drops and the reset removal, described in
+``accordion_rsp-relays-and-removal.rst``, and rows L25 to L33 the closing of L20's open items,
+described in ``accordion_rsp-closure.rst``. L20 is the layout of commit ``fe752bb``, L33 that of
+commit ``22affc5``. L33's first sign-off row ran on the same layout built in a worktree.
 L2 to L10 ran on the 48-slot partition. The partition rows C0 and P0 ran the first flow scripts on
 the partition's RTL of 07:51. The
 sign-off rows ran the project's sign-off command on the final database of the run named. The top was
