@@ -8,11 +8,12 @@ you need to place it, clock it, connect it and check it. The behaviour at the
 ports is specified in the interface specification, and the design in the
 plan.
 
-Every measured figure below comes from layout run L20 (the layout of commit
-``fe752bb``) and its whole sign-off run, unless the text names another run.
-The partition figures come from its sign-off run on commit ``a831918``, which
-used the partition layout that L20 places. The block is not signed off, because
-the top's sign-off run failed on the open items listed under Not checked. The
+Every measured figure below comes from layout run L33 (the layout of commit
+``22affc5``), unless the text names another run. The sign-off figures of the
+top come from a run of the sign-off's slack and electrical checks on L33's
+layout, and the flat timing, clock and pin figures from the project's own
+checks and hand-off of L33. The partition figures come from its sign-off run
+on commit ``a831918``, which used the partition layout that L33 places. The
 figures will change with the next layout run, and these notes are then brought
 up to it.
 
@@ -55,7 +56,7 @@ Pins
 Every signal pin is on the west edge. From north to south the pins follow the
 switch column: vault 0 to vault 7, then the frames, then APB, then test.
 ``clk`` takes the slot at the midpoint of the edge and ``rst_n`` the slot just
-south of it, because both come from the die's clock spine. In L20 these two
+south of it, because both come from the die's clock spine. In L33 these two
 slots fall between ``vault5_tag[7]`` and ``vault5_tag[8]``. Within a group the
 ports come in the order listed, and the bits of a bus in ascending order from
 the north.
@@ -108,7 +109,7 @@ with its direction, edge, layer, centre, size and group, north to south, in
 ``build/accordion_rsp/pin_order.csv``. It reads the pins from the final
 database, not from a list, and fails on a pin with more than one shape, a pin
 off the die's edge or a port of no group. It also reports the pitch and the
-span of each group, from which the figures above are taken.
+span of each group. The figures above are those that it reported for L33.
 
 Clocks
 ======
@@ -131,10 +132,12 @@ Clocks
      - Asynchronous to ``clk``
 
 Setup uncertainty is 21 ps and hold uncertainty 8 ps on both clocks. The block
-owns its clock tree. Flat over both levels with the extracted wires of L20 at
-the slow corner, the insertion delay from the ``clk`` pin was at most 646.3 ps
-against a limit of 650 ps, and the skew 166.3 ps against a limit of 120 ps
-(open, see Not checked).
+owns its clock tree. Flat over both levels with the extracted wires of L33 at
+the slow corner, the latest clock arrival from the ``clk`` pin is 547.4 ps, at a
+prefetch register of ``u_vault1``, against an insertion limit of 650 ps, and the
+skew over the whole tree is 69.3 ps against a limit of 120 ps. The flat timing
+of L33 meets setup by at least 5.3 ps at the slow corner and hold by 8.3 ps at
+the fast corner, in both modes.
 
 Clock arrival at the neighbouring registers
 -------------------------------------------
@@ -146,7 +149,7 @@ the edge at the ``clk`` pin. For the frames, data is at the pins within
 capture it with a clock that arrives at the same time one period later. If the
 link controller's registers were clocked at the edge at the ``clk`` pin, the
 block would have to drive the frame pins 333 ps after that edge, which its
-455 ps tree cannot do.
+457 ps tree cannot do.
 
 The block therefore assumes that the registers beside it, in the vaults and in
 the link controller, are clocked at the reference arrival below, at every
@@ -161,21 +164,27 @@ confirm it from the die's clock tree.
      - ``clk`` reference, required at the neighbouring registers
      - ``apb_clk`` reference
    * - Slow (SS, 0.63 V, 100 C)
-     - 455.4 ps
-     - 61.7 ps
+     - 457.4 ps
+     - 62.1 ps
    * - Typical (TT, 0.70 V, 25 C)
-     - 362.6 ps
-     - 47.3 ps
+     - 368.9 ps
+     - 47.5 ps
    * - Fast (FF, 0.77 V, 0 C)
-     - 314.7 ps
-     - 40.0 ps
+     - 323.1 ps
+     - 40.2 ps
+
+These are the reference arrivals from which the sign-off's slack and
+electrical run on L33 counted the port budgets, the same in both modes. The
+mean arrival over the top's 8,163 ``clk`` registers in that run is within
+0.7 ps of them, and over its 164 ``apb_clk`` registers within 0.1 ps.
 
 The port registers of each interface sit close to the reference. The sign-off
-bounds every one of them to 35.5 ps (5% of the period) from it, and the worst,
-in vault 1's group, was 30.6 ps late at the slow corner. The mean arrival at
-each interface's port registers was as follows, in ps, taken from the
-sign-off's timing of L20 with the registers that each interface's ports reach
-through logic alone.
+bounds every one of them to 35.5 ps (5% of the period) from it. By the
+arrivals of the same run on L33, the farthest is
+``vault[4].u_port.beat_last``, 19.3 ps late at the slow corner. The mean
+arrival at each interface's port registers was as follows, in ps, taken from
+that run's arrivals at the registers that each interface's ports reach through
+logic alone.
 
 .. list-table::
    :header-rows: 1
@@ -192,37 +201,37 @@ through logic alone.
      - Frames
      - APB
    * - Slow
-     - 482.9
-     - 484.2
-     - 477.8
-     - 471.2
-     - 451.3
-     - 450.9
-     - 452.8
-     - 458.9
-     - 456.3
-     - 61.7
+     - 470.9
+     - 468.1
+     - 475.1
+     - 469.5
+     - 475.4
+     - 466.2
+     - 471.9
+     - 473.1
+     - 451.8
+     - 62.0
    * - Typical
-     - 385.1
-     - 386.8
-     - 379.9
-     - 375.6
-     - 360.5
-     - 360.2
-     - 360.6
-     - 366.4
+     - 380.5
+     - 378.5
+     - 383.5
+     - 378.1
+     - 383.9
+     - 375.8
+     - 380.8
+     - 381.8
      - 363.4
-     - 47.2
+     - 47.3
    * - Fast
-     - 334.4
-     - 336.4
-     - 328.9
-     - 326.3
-     - 313.1
-     - 312.8
-     - 312.5
-     - 318.4
-     - 315.2
+     - 334.0
+     - 332.5
+     - 336.8
+     - 331.3
+     - 337.4
+     - 329.7
+     - 334.0
+     - 334.9
+     - 317.7
      - 40.0
 
 The vault groups have 159 port registers each, the frames 517 and APB 79
@@ -277,12 +286,52 @@ arrive no earlier than 28 ps after the mean arrival, and the hop outputs are
 held against a top register that needs 5 ps. The partition's south-edge
 outputs are loaded with 70 fF for the drops to the landing stages.
 
-Flat with the extracted wires of L20, seven partition pins were between 3.4 ps
-early and 8.4 ps late. ``u_vault1``'s pin was 106.8 ps late, because the finish
-stage's delay buffers on its clock net were placed 145 um apart. A trial of
-the finish stage on L20's routed database with the buffers at the driver put
-every pin within 14.4 ps, and the flow now does this, so the next layout run
-is expected to meet the budget.
+Flat with the extracted wires of L33, every partition pin is within 10.8 ps of
+the budget at the slow corner. The mid arrivals below, the mean of the early
+and the late arrival, are from the clock report of L33. At the fast corner the
+pins arrive 82.3 to 93.6 ps before the 300 ps that the partition's constraints
+state for every corner. The budget is checked at the slow corner only, and the
+report gives the fast corner for information.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Slow, ps
+     - From the budget, ps
+     - Fast, ps
+   * - ``u_vault0``
+     - 302.9
+     - +2.9
+     - 214.7
+   * - ``u_vault1``
+     - 310.8
+     - +10.8
+     - 217.7
+   * - ``u_vault2``
+     - 306.9
+     - +6.9
+     - 214.2
+   * - ``u_vault3``
+     - 302.9
+     - +2.9
+     - 211.3
+   * - ``u_vault4``
+     - 307.6
+     - +7.6
+     - 214.0
+   * - ``u_vault5``
+     - 302.5
+     - +2.5
+     - 210.3
+   * - ``u_vault6``
+     - 296.6
+     - -3.4
+     - 206.4
+   * - ``u_vault7``
+     - 304.8
+     - +4.8
+     - 215.1
 
 APB
 ===
@@ -379,7 +428,8 @@ Hand-off views
 ``make handoff`` builds both levels from a clean checkout through the whole
 flow and writes the hand-off to ``build/handoff/<level>/``. Each file is
 rebuilt when the content of its inputs changes, and ``make handoff-<level>``
-builds one level. The read-back alone is ``make handoff-readback``.
+builds one level. The read-back alone is ``make handoff-readback``. The files
+below are those that ``make handoff`` wrote from the databases of L33.
 
 .. list-table::
    :header-rows: 1
@@ -395,14 +445,15 @@ builds one level. The read-back alone is ``make handoff-readback``.
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing model of each corner, written in a session of its own from the
        flow constraints without driving cells, so that no arc carries a
-       driver's delay
+       driver's delay. The top's model of each corner is written with the
+       partition's model of the same corner
    * - ``<level>.v``
      - Final netlist without taps, fill, decaps and supply pins, written from
        the final database. The rule fails unless it equals the final netlist
        that the equivalence check proves equal to the RTL
    * - ``<level>_physical.v``
      - Final netlist with every instance (the partition's 87,222 with 50,720
-       taps, fill and decaps, the top's 650,181 with 577,735) and its supply
+       taps, fill and decaps, the top's 640,063 with 579,957) and its supply
        pins
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Extracted wires for each corner of the sign-off, from the final
@@ -416,8 +467,10 @@ builds one level. The read-back alone is ``make handoff-readback``.
      - Result of the read-back below
    * - ``pin_order.csv`` (top)
      - Pin order, as described under Pins
-   * - ``flat_timing_slow_func.txt`` (top)
-     - Clock report of each placement from the flat timing of both levels
+   * - ``clock_report.txt`` (top)
+     - Clock report of the flat block at the slow and fast corners, with the
+       partition clock pins, the top's registers by group, the reference and
+       the port registers of each interface
 
 Read-back of the views
 ----------------------
@@ -431,7 +484,7 @@ shortens from the slow corner to the typical and from the typical to the fast.
 Times are from the edge at the level's clock pin. Setup is how long before the
 next edge an input must settle, and hold how long after the edge it must stay.
 
-``make handoff`` on the databases of L20 read all six views back without a
+``make handoff`` on the databases of L33 read all six views back without a
 warning. The partition's 711 pins and the top's 1,900 matched their abstracts,
 and the corner order held.
 
@@ -450,44 +503,42 @@ and the corner order held.
      - 227.3 to 429.0 / 175.1 to 313.2 / 147.6 to 249.8 ps
    * - Top, ``clk``
      - 1,266 inputs, 535 outputs
-     - 224.7 / 121.2 / 60.6 ps
-     - 352.5 / 286.6 / 258.9 ps
-     - 572.2 to 1,955.3 / 443.9 to 1,472.6 / 375.3 to 1,215.0 ps
+     - 210.7 / 94.8 / 35.6 ps
+     - 353.3 / 298.9 / 276.6 ps
+     - 589.1 to 1,790.8 / 454.8 to 1,273.9 / 383.7 to 996.5 ps
    * - Top, ``apb_clk``
      - 46 inputs, 35 outputs
-     - 519.1 / 328.1 / 227.1 ps
-     - 2.1 / 11.2 / 15.9 ps
-     - 154.0 to 239.3 / 111.2 to 165.1 / 86.7 to 124.5 ps
+     - 538.6 / 341.6 / 236.8 ps
+     - 0.9 / 9.7 / 14.7 ps
+     - 154.4 to 238.7 / 110.0 to 166.5 / 85.3 to 125.6 ps
 
 The longest clocks to output of both levels are on scan outputs, which are
 timed in shift at 5 ns. Of the top's functional outputs, ``frame_data`` is the
-latest: 727.7, 546.5 and 449.3 ps from the ``clk`` pin, which is 272.3, 183.9
-and 134.6 ps after the reference arrival at the three corners, within the
-333 ps that the frame budget allows. No arc reaches the partition's
-``test_mode``, and none the top's ``apb_addr[1:0]``. The top's scan inputs
-have hold arcs only, because the flow constraints leave them out of setup.
-Nine of the top's outputs are also reached straight from an input, every
-``vault<i>_ready`` from ``rst_n`` and ``apb_ready`` from ``apb_rst_n``, in at
-most 197.3 ps at the slow corner.
+latest: 694.9, 525.5 and 434.4 ps from the ``clk`` pin, which is 237.5, 156.6
+and 111.3 ps after the reference arrival at the three corners, within the
+333 ps that the frame budget allows. These were timed on the views of L33 as
+the read-back times them. No arc reaches the partition's ``test_mode``, and
+none the top's ``apb_addr[1:0]``. The top's test inputs (``scan_in``,
+``scan_en`` and ``test_mode``) have hold arcs only, because the flow
+constraints leave them out of setup, so hold is timed on 1,279 inputs of
+``clk`` and 49 of ``apb_clk``. Nine of the top's outputs are also reached
+straight from an input, every ``vault<i>_ready`` from ``rst_n`` and
+``apb_ready`` from ``apb_rst_n``, in at most 245.7 ps at the slow corner.
 
 Not checked
 ===========
 
 * The top's sign-off run of L20 failed. The static IR drop on ``VDD`` (1.549%
-  against 1.5%), slew on 54 drop pins (0.443 ns against 0.32 ns at the slow
-  corner) and 60 inputs without a buffer stand as open items. Its logic checks
-  passed when run again on commit ``a831918``.
-* The flat timing of both levels of L20 missed setup by 38.2 ps on a vault 2
-  port path, because the flat session places the port delays from its own mean
-  clock arrival, and missed the skew limit and ``u_vault1``'s pin budget, as
-  described above. Hold passed at +3.9 ps.
+  against 1.5%) stands as an open item. Its logic checks passed when run again
+  on commit ``a831918``. Slew on 54 drop pins and 60 inputs without a buffer
+  also failed there. On L33's layout the sign-off's slack and electrical run
+  found no pin over its slew limit at any corner (worst 0.283 ns against
+  0.32 ns at the slow corner) and no port that meets logic without a buffer.
+* The sign-off's clock check, which bounds the port registers to the
+  reference, was not part of the slack and electrical run on L33. The offsets
+  of the port registers given above are read from that run's arrivals.
 * That the neighbouring registers are clocked at the reference arrival is
   assumed, not checked.
-* The top's typical and fast Liberty were written with the partition's slow
-  model loaded, so their arcs through the partitions, which are the arcs of
-  ``scan_in[7:0]`` and ``scan_out[7:0]``, carry the partition's slow timing.
-  Hold on these ports at the fast corner reads better than it is. The
-  functional ports have no such arc.
 * The kit's extraction rules hold one model, so the three SPEF files carry the
   same values. The extractor takes the resistance of M8, M9 and V9 from their
   sizes, because the technology LEF gives none, while the sign-off sets its own
@@ -497,7 +548,8 @@ Not checked
 * Timing, power and IR drop around the banks rest on the abstract SRAM model
   of the kit, which has a typical view only and is derated by 10%. These
   figures are estimates, and the GDS holds no layout of the banks.
-* The sign-off's DRC ran on a fifth of the top's windows.
+* The DRC of the top's whole sign-off run of L20 covered a fifth of its
+  windows.
 * The four-state reset simulation holds ``rst_n`` low until ``apb_clk`` has
   made three edges with ``apb_rst_n`` low. A shorter ``rst_n`` at power-up is
   not checked on the netlist.
