@@ -19,9 +19,10 @@ the partition's assertions ran before a reset, and passed 20 of 20 once they
 waited for one (commit ``a831918``). The protocol models and their seven
 faulty variants ran with ``make model model-faults``: every configuration
 found no error and every variant was caught. The four-state reset simulation
-and the scan shift passed on the final netlists of L20 (``make sim-checks``).
-The flat timing, clock and cell mix figures come from the project's checks of
-the assembled block on L20 (``make target-checks``).
+and the scan shift passed on the final netlists of L20 and again on those of
+L33 (``make sim-checks``). The flat timing, clock and cell mix figures come
+from the project's checks of the assembled block on L33 (``make
+target-checks``, ``make clock-report`` and ``make hold-buffers``).
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +144,7 @@ the assembled block on L20 (``make target-checks``).
        with the test ports.
      - The top's pin placement, which stops if a port is missing or placed
        twice
-     - Pass. L20 placed 1,900 pins, and its pin order lists 1,900
+     - Pass. L33 placed 1,900 pins, and its pin order lists 1,900
    * - M2
      - The farthest partition clock pin is over 500 um from the clock pin,
        so 250 ps at the partition pins could not be reached.
@@ -151,20 +152,20 @@ the assembled block on L20 (``make target-checks``).
      - 300 ps at the partition pins and about 450 ps of insertion, against
        650 ps.
      - The flat clock script, for each placement
-     - Open. Seven pins were within 8.4 ps of 300 ps on L20, and ``u_vault1``
-       106.8 ps late, because its delay buffers were placed 145 um apart. A
-       trial with the buffers at the driver put every pin within 14.4 ps, and
-       the flow now does so for the next run
+     - Pass. On L33 every partition clock pin was within 10.8 ps of 300 ps
+       at the slow corner (-3.4 to +10.8 ps, flat timing and clock report of
+       L33), with the finish stage's delay buffers at the driver of each pin's
+       net. On L20 ``u_vault1``'s pin was 106.8 ps late
    * - M3
      - The outline, pin pitch, channel and M7 track use, one-cycle hops,
        header latency and hold-buffer fraction were recomputed.
      - None
      - No fault was found. The plan derives each figure.
      - ``latency``, and the flat timing and clock scripts
-     - Header latency 13 sampled edges, at the limit. Flat on L20: insertion
-       646.3 ps (limit 650), hold +3.9 ps. Open: skew 166.3 ps (limit 120)
-       through ``u_vault1``, and setup -38.2 ps on a vault 2 port path, where
-       the flat session counts the port delays from its own mean arrival
+     - Header latency 13 sampled edges, at the limit. Flat on L33, all
+       passing: setup +5.3 ps, hold +8.3 ps, insertion 547.4 ps (limit 650)
+       and skew 69.3 ps (limit 120), with the port delays counted as at
+       sign-off
    * - S1
      - With a 355 ps output delay and 21 ps of uncertainty, a link
        controller clocked at the edge at the ``clk`` pin needs the frames at
@@ -178,8 +179,10 @@ the assembled block on L20 (``make target-checks``).
      - The port budgets in sign-off at both levels. The assumption itself is
        not checked by the block's sign-off
      - Budgets met at the sign-off of both levels, with the top's port
-       registers within 30.6 ps of the mean (limit 35.5). The integration
-       notes give the reference measured on L20 at each corner. The
+       registers within 30.6 ps of the mean on L20 (limit 35.5). On L33 the
+       sign-off's slack and electrical run met them, and its arrivals put
+       every port register within 19.3 ps of the reference. The integration
+       notes give the reference measured on L33 at each corner. The
        assumption stays with integration
    * - S2
      - At power-up the reload loads the default CREDIT_INIT before software
@@ -289,12 +292,13 @@ the assembled block on L20 (``make target-checks``).
      - The estimate in the plan is replaced by the measured share. Hold
        repair pads the drops at their landing end.
      - The cell mix script (hold-buffer area of the assembled block)
-     - Hold buffers were 6.87% of the assembled block's cell area on L20,
-       under the limit of 7%. At the top alone they were 21.85% of its own
-       cells, an open item on the reading of the limit. The record of the
-       top's hold buffers traces 12,150 of them to the hops into the landing
-       stages, padded at global route on clock arrivals that the final wires
-       changed, and estimates 5.30% without them (no run yet)
+     - Pass. Hold buffers were 5.45% of the assembled block's cell area on
+       L33 (cell mix check of L33, limit under 7%), against 6.87% on L20. The
+       check holds the limit to the assembled block and gives the top's own
+       share, 13.13% on L33 and 21.85% on L20, for information. The hops into
+       the landing stages carry 3,285 of the top's hold buffers on L33
+       against 12,150 on L20, because the finish stage now repairs their hold
+       on extracted wires (hold buffer check of L33)
    * - L6
      - A hop register that loads only on a grant holds stale data, which the
        OR of the column would pass on.
@@ -315,4 +319,6 @@ the assembled block on L20 (``make target-checks``).
        view of the same corner, where the partition has one. The functional
        ports have no arc through a partition.
      - The views' logs name the Liberty each session reads
-     - Fixed in the views script, to be seen in the next build's views
+     - Fixed. The views of L33, written by ``make handoff``, read the
+       partition's slow, typical and fast view for the corner of the same
+       name
