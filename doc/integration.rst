@@ -10,18 +10,18 @@ plan.
 
 Every measured figure below comes from layout run L33 (the layout of commit
 ``22affc5``), unless the text names another run. The sign-off figures of the
-top come from a run of the sign-off's slack and electrical checks on L33's
-layout, and the flat timing, clock and pin figures from the project's own
-checks and hand-off of L33. The partition figures come from its sign-off run
-on commit ``a831918``, which used the partition layout that L33 places. The
-figures will change with the next layout run, and these notes are then brought
-up to it.
+top come from its sign-off runs on L33's layout, and the flat timing, clock and
+pin figures from the project's own checks and hand-off of L33. The partition
+figures come from its whole sign-off run of 2026-12-22, on the partition
+layout that L33 places. The figures will change with the next layout run, and
+these notes are then brought up to it.
 
 Outline and supply
 ==================
 
 The top is 481.68 um wide and 722.52 um tall, and each partition is 142.56 um
-square. Signals use M1 to M7, and M8 and M9 carry the supply. The top's supply pins are its M9 straps, which
+square. Signals use M1 to M7, and M8 and M9 carry the supply, with the M8
+straps at half the M9 pitch. The top's supply pins are its M9 straps, which
 run the full height of the block, 1.6 um wide, with 45 ``VDD`` and 44 ``VSS``
 straps alternating every 5.4 um. A partition brings its supply out on 26
 ``VDD`` and 26 ``VSS`` straps on M6 across its full width.
@@ -43,12 +43,12 @@ budget, because the block's figures assume ideal supplies there.
      - 0.5%
      - 0.346% (2.42 mV)
      - 0.367% (2.57 mV)
-     - Partition sign-off, commit ``a831918``
+     - Partition whole sign-off, 2026-12-22
    * - Top
      - 1.5%
-     - 1.549% (10.8 mV) inside ``u_vault6``, over the limit
-     - 1.312% (9.19 mV)
-     - L20 sign-off
+     - 1.37% (9.60 mV)
+     - 1.13% (7.89 mV)
+     - Top sign-off of L33, each partition at the 40.86 mW of its own run
 
 Pins
 ====
@@ -528,12 +528,12 @@ straight from an input, every ``vault<i>_ready`` from ``rst_n`` and
 Not checked
 ===========
 
-* The top's sign-off run of L20 failed. The static IR drop on ``VDD`` (1.549%
-  against 1.5%) stands as an open item. Its logic checks passed when run again
-  on commit ``a831918``. Slew on 54 drop pins and 60 inputs without a buffer
-  also failed there. On L33's layout the sign-off's slack and electrical run
-  found no pin over its slew limit at any corner (worst 0.283 ns against
-  0.32 ns at the slow corner) and no port that meets logic without a buffer.
+* The top's whole sign-off run of L33 is described in the sign-off record of
+  the runs. Its first power and IR checks gave the partitions no power, because
+  the partition's own run was under way, and were run again once it had
+  passed. The sign-off found no pin over its slew limit at any corner (worst
+  0.283 ns against 0.32 ns at the slow corner) and no port that meets logic
+  without a buffer.
 * The sign-off's clock check, which bounds the port registers to the
   reference, was not part of the slack and electrical run on L33. The offsets
   of the port registers given above are read from that run's arrivals.

@@ -129,6 +129,9 @@ marked (s). A dash means that the run did not reach or did not record the figure
    L32, top, 2026-12-22 02:55, route (stopped), -54.1 (groute), -283 (groute), -23.2 (groute), -, "860, not converging", -, -
    L33, top, 2026-12-22 03:16, final, +5.3, 0, +8.3, -, 0, -, -
    L33 sign-off, top, 2026-12-22 03:12, "sign-off timing, electrical", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, -, -
+   L33 whole sign-off, top, 2026-12-22 06:05, "whole sign-off: 28 pass, levels fails", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, "8,076.3", "21,828 (s)"
+   L33 power and IR, top, 2026-12-22 05:53, "power, IR, levels: pass; VDD 1.37%, VSS 1.13%", -, -, -, -, -, -, -
+   S4 whole sign-off, partition, 2026-12-22 04:44, "whole sign-off: SIGNOFF PASS", +4.7 (sign-off), 0 (sign-off), +8.6 (sign-off), -, 0, "6,806.3", "28,722 (s)"
 
 Rows S1 to S4 are the partition at 56 slots, described in ``vault_partition-slots-56.rst``,
 rows L1 to L10 the top with its landing stages, described in ``accordion_rsp-landing-stages.rst``,
@@ -199,7 +202,9 @@ or scan mode) were 2 in the partition, and 26, 99 and 106 in the top.
 Not run
 -------
 
-Gate-level simulation of the partition failed in the R5 sign-off on a netlist older than the RTL
-it was run against (see the gated bank clock record). The top has had no detailed route, no
-sign-off of timing or layout, and no power or IR analysis. The sign-off's record check has no
-row for either level yet.
+``make signoff`` has not been run from a clean checkout with an empty build folder. The whole
+sign-off runs of L33 ran in the project's own checkout and build folder. There every stage of the
+top was rebuilt on 2026-12-22 from the committed scripts of commit ``22affc5``, while the
+partition's layout is the one built on 2026-12-21, whose inputs have not changed since; only its
+views were written again, for the changed views script. The flat timing was not run for hold at
+the slow corner or setup at the fast corner.

@@ -78,7 +78,7 @@ them 46 to 49 fF where the sign-off's gave 65 fF on L20, so the flow's slew can'
 From L33 on the finish stage gives the relays whose drops carry more than 45 fF on the flow's
 extraction a BUFx10 (47 relays on L31's layout), and the sign-off reads no slew miss::
 
-   L33  slew/*/SS, TT, FF: 0 pins over (slack and electrical on L33, in a worktree)
+   L33  slew/shift/SS: 0 pins over; worst u_landing_column2.vault[1].lane[1].flit[50] 0.2827 ns
 
 Static drop on VDD
 ------------------
@@ -124,7 +124,7 @@ Results
    L28, +10.3, +8.4, 0, -, -, -
    L29, +24.4, +8.3, 0, "60,251", "8,068.4", "setup +23.8, hold +8.1, slew 2 pins (0.3206 ns), port buffers pass"
    L31, +5.3, +8.3, 0, "60,098", "8,073.5", "setup +14.7, hold +8.1, slew 1 pin (0.3204 ns), grid passes"
-   L33, +5.3, +8.3, 0, -, -, "setup +14.7, hold +8.2, no slew miss, port buffers pass"
+   L33, +5.3, +8.3, 0, "60,098", "8,076.3", "setup +14.7, hold +8.2, no slew miss (worst 0.283 ns), port buffers pass"
 
 L30 is L29's flow built from main (commit ``557bf1d`` with the stage reports), and came out
 identical to L29. Setup at the final stage fell from +24.4 ps on L29 to +5.3 ps on L31, whose

@@ -76,9 +76,57 @@ an output folder of its own::
    levels, FAIL (RTL changed), PASS, -
    verdict, FAIL, PARTIAL, SIGNOFF PASS
 
+Whole runs on L33
+-----------------
+
+Both levels were run whole again on 2026-12-22 from 03:18, side by side in the project's own
+checkout and build folder, on the layout of run L33 (commit ``22affc5``; the top with eight jobs,
+the partition with four), both with ``--record``. The partition gave ``SIGNOFF PASS`` (28 checks)
+after 85 minutes, with figures equal to those of commit ``a831918``: setup +4.722 ps, hold +8.591
+ps, 40.86 mW, IR 0.367%, DRC on 45 of 225 windows, 29 of 30 mutants caught.
+
+The top's run started while the partition's folder was being emptied for its own run, so its
+power and IR checks found no partition report and gave each partition no power (its IR script
+lists ``u_vault6`` at 0.0 W), and read VDD at 0.94%. Those two checks, with ``levels``, were run
+again on their own once the partition had passed (``build/signoff/accordion_rsp-power``), where
+each partition counts with the 40.86 mW of its own run::
+
+   PASS  power        4 of 4 items     each vault_partition counts with the 40.86 mW of its own run
+   IR    VDD          9.60 mV, 1.37% (at most 1.5%)
+   IR    VSS          7.89 mV, 1.13% (at most 1.5%)
+   PASS  ir           2 of 2 items
+   PASS  levels       1 of 1 items
+
+The top's whole run passed its other 28 checks and failed ``levels``::
+
+   PASS  slack        45 of 45 items   setup +14.654 ps, hold +8.185 ps
+   PASS  electrical   13 of 13 items   no slew miss, every port buffered
+   PASS  clocks       16 of 16 items
+   PASS  lvs          7 of 7 items
+   PASS  routing      6 of 6 items
+   PASS  mutants      2 of 2 items     survivors 22 and 24
+   PASS  gatesim, equiv, rtl, crossings, coverage, bench, design, sdc, constrained, exceptions,
+         corners, parasitics, grid, macros, placement, structure, size, lock
+   PASS  drc          3 of 3 items     716 of the die's 3,577 windows
+   FAIL  levels       0 of 1 items     no run of its own has judged this GDS
+   SIGNOFF FAIL accordion_rsp: 28 passed; failed: levels
+
+The whole run took 2 hours 48 minutes, most of it in DRC. Its ``levels`` check found no
+partition run that had judged the GDS, for the same reason as its power check, and passed when
+run again on its own.
+
+The exceptions check notes that the functional mode's false path into the partitions' scan
+inputs (``func.sdc``, the joints between chains) is not proved by the command. The proof is the
+partition's equivalence with ``scan_en`` at 0, which shows that ``scan_in`` then reaches nothing,
+and the top's equivalence with those pins held at the RTL's 0.
+
 Unchecked and failing
 ---------------------
 
-No run of the top has given ``SIGNOFF PASS``. Its slew, port buffers and IR drop on VDD stand in
-``signoff/pending``. The DRC deck ran on a fifth of the top's windows, as the sign-off command
-chooses.
+No single run of the top has given ``SIGNOFF PASS``: its whole run of L33 failed ``levels``, and
+its power and IR ran without the partitions' power, and those three checks passed only in a run
+of their own. A whole run of the top after the partition's, or ``make signoff`` from a clean
+checkout, has not been made. The DRC deck ran on a fifth of the top's windows and a fifth of the
+partition's, as the sign-off command chooses. The whole run's record first wrote the top's power
+without the partitions; a run of power and IR alone with ``--record`` then renewed those
+figures in ``runs/signoff.csv``.
