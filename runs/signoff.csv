@@ -2,19 +2,19 @@ name,figure,value
 accordion_rsp,bench_cycles,8390
 accordion_rsp,bench_header_latency_cycles,13
 accordion_rsp,bench_link_gbps,722.1
-accordion_rsp,cell_area_um2,9308.88
+accordion_rsp,cell_area_um2,8076.27
 accordion_rsp,core_area_um2,345427
 accordion_rsp,die_area_um2,348023
 accordion_rsp,excepted_endpoints,729
 accordion_rsp,exceptions,21
-accordion_rsp,hold_slack_ns,0.008083
+accordion_rsp,hold_slack_ns,0.008185
 accordion_rsp,max_delays_ns,17.127
 accordion_rsp,period_ns,0.709
-accordion_rsp,power_mw,361.096
-accordion_rsp,setup_slack_ns,0.005748
+accordion_rsp,power_mw,357.819
+accordion_rsp,setup_slack_ns,0.014654
 accordion_rsp,synth_cells,21828
 accordion_rsp,timed_endpoints,37046
-accordion_rsp,wire_length_um,2.04736e+06
+accordion_rsp,wire_length_um,1.98137e+06
 vault_partition,bench_cycles,8390
 vault_partition,bench_header_latency_cycles,13
 vault_partition,bench_link_gbps,722.1
