@@ -27,3 +27,6 @@ tool-versions:
 
 # Equivalence of the netlists with the RTL
 include tools/equiv.mk
+
+# Equivalence of RTL mutants with the RTL
+include tools/equiv_mutants.mk
