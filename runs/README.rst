@@ -171,15 +171,21 @@ Function runs
 The partition has no testbench of its own and is tested in place in the top's testbench. The
 first mutant runs left the survivors below. The run ``+test=slots`` (every slot table filled and
 wrapped, rule e at several pointer positions on every vault) and the extended errors and apb runs
-caught all but two of them. Mutant 24 is equivalent, because vault 3's number already has bit 0
-set. Mutant 7 changes a loop iteration that acts only when the bank read is empty, when no buffer
-column is written, so no port shows it. Both are listed as weaknesses in the testbench notes.
+caught all but two of them. Mutant 24 forces bit 0 of vault 3's number to the value that it
+already has, and it is proved equivalent at the ports from reset
+(``make equiv-mutant-accordion_rsp-24``). Mutant 7 changes the second FLIT of a bank read only
+when the read places no FLIT there, so that column is not written, or when a follow tail would
+fall there, which no read from reset has. Its proof (``make equiv-mutant-vault_partition-7``) is
+open, because the lemma that every closed response holds a beat gave the prover no answer. The
+record ``mutant-survivors.rst`` describes both.
 
 Survivors of the runs at 56 slots: partition 7 as below; top 17 (``tail_sealer.v`` line 59, bit 16
 of the token pool's sum for two tails stuck at 0), caught since by the token pool part of
 ``short_packets``; top 22 (``lane_landing.v`` line 20, bit 5 of the reset value of
-``u_landing_column1.grant_sent`` inverted), which changes nothing at the ports, as the testbench
-notes explain; and top 24, equivalent as below.
+``u_landing_column1.grant_sent`` inverted), which changes nothing at the ports from reset, as
+``make equiv-mutant-accordion_rsp-22`` proves; and top 24, equivalent as below. The runs of both
+levels on commit ``dd71bf5`` left the same three survivors (partition 29 of 30 caught, top 28 of
+30).
 
 The first mutant runs, at 48 slots, left the survivors of the table below.
 
