@@ -155,6 +155,34 @@ the mean arrival from which the input budgets count. At the fast corner the part
 arrive 84 to 94 ps before the 300 ps that the partition's constraints state for every corner;
 the clock report gives them as INFO.
 
+Scheduler paths on L33
+----------------------
+
+The watched paths were reported at every stage of L33 (``reports/<stage>_watched.txt``)::
+
+   place:  scheduler start decision -65.9 ps at u_frame_scheduler.current_remaining[0]
+   clock:  scheduler start decision -52.2 ps at u_frame_scheduler.current_remaining[0]
+   groute: scheduler start decision -18.7 ps at u_frame_scheduler.current_remaining[1]
+   final:  scheduler start decision  +5.6 ps at u_frame_scheduler.current_remaining[2]
+   final:  vault 2 input bus        +11.8 ps at vault[2].u_port.beat_data[58]
+   final:  merge register           +12.1 ps at u_frame_packer.merged_flits[24]
+
+The worst start-decision path was read again, cell by cell, on L33's placed and final databases
+at the slow corner. On both it begins at an ``announce_length0`` register and passes 15 cells
+(inverters and AO/OA gates of two to three levels each) to ``current_remaining``. Its cells lie
+within 22 x 28 um after placement and within 4 x 31 um at the final stage, and no wire between
+them is longer than 17 um, so the path's delay is its gates, not its wires, and placement bounds
+would not shorten it. An ``announce_length0`` register reaches the decision only through the
+length queue's cut-through, which passes this cycle's announced length to ``first_length`` when
+the queue's head is empty, and the decision then compares that length with two, three and four
+lanes, chooses the second start for every first start and selects by the first. The path's first
+four cells, where that cut-through and compare lie, take 127 ps of its 579 ps.
+
+A fix at that cause is a change of the RTL after the freeze: announced lengths and the queue's
+head registers that carry the three compare flags with the length, so that the decision starts
+from registered flags. It was not made, because the release is built from the frozen RTL and a
+change of it reruns both levels' function checks and the whole sign-off.
+
 Open
 ----
 
