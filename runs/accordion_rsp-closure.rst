@@ -178,10 +178,23 @@ the queue's head is empty, and the decision then compares that length with two, 
 lanes, chooses the second start for every first start and selects by the first. The path's first
 four cells, where that cut-through and compare lie, take 127 ps of its 579 ps.
 
-A fix at that cause is a change of the RTL after the freeze: announced lengths and the queue's
-head registers that carry the three compare flags with the length, so that the decision starts
-from registered flags. It was not made, because the release is built from the frozen RTL and a
-change of it reruns both levels' function checks and the whole sign-off.
+The other registers of the decision on L33's final wires, worst path each::
+
+   quota           +5.3 ps  from u_frame_scheduler.pointer[7]
+   current_active +21.4 ps  from u_frame_scheduler.announce_start[15]
+   window         +30.7 ps  from u_frame_scheduler.queue[2].u_queue.head_one
+   lane_grant     +49.7 ps  from u_frame_scheduler.announce_length0[26]
+   current_vault  +50.0 ps  from u_frame_scheduler.queue[3].u_queue.head_one
+   pointer        +81.9 ps  from u_frame_scheduler.queue[7].u_queue.head_one
+
+A change of the RTL after the freeze could start the decision from registered compare flags: the
+announce registers and the queue's head registers would carry the three flags with each length.
+The hops into the announce registers have 85.7 to 118.8 ps of slack on L33, room for the compare.
+That would shorten the paths to ``current_remaining`` but not the worst one, ``pointer`` to
+``quota``, which does not pass the lengths. Splitting the decision over two cycles would add a
+cycle to the header latency, which stands at the specification's 13 cycles. Neither change was
+made: the release is built from the frozen RTL, and a change of it reruns both levels' function
+checks and the whole sign-off.
 
 Open
 ----
