@@ -208,9 +208,6 @@ or scan mode) were 2 in the partition, and 26, 99 and 106 in the top.
 Not run
 -------
 
-``make signoff`` has not been run from a clean checkout with an empty build folder. The whole
-sign-off runs of L33 ran in the project's own checkout and build folder. There every stage of the
-top was rebuilt on 2026-12-22 from the committed scripts of commit ``22affc5``, while the
-partition's layout is the one built on 2026-12-21, whose inputs have not changed since; only its
-views were written again, for the changed views script. The flat timing was not run for hold at
-the slow corner or setup at the fast corner.
+``make signoff`` was run from a clean checkout with an empty build folder on commit ``88c7185``
+and gave ``SIGNOFF PASS`` at both levels (``release-1.0.rst``). The flat timing was not run for
+hold at the slow corner or setup at the fast corner.

@@ -123,10 +123,7 @@ and the top's equivalence with those pins held at the RTL's 0.
 Unchecked and failing
 ---------------------
 
-No single run of the top has given ``SIGNOFF PASS``: its whole run of L33 failed ``levels``, and
-its power and IR ran without the partitions' power, and those three checks passed only in a run
-of their own. A whole run of the top after the partition's, or ``make signoff`` from a clean
-checkout, has not been made. The DRC deck ran on a fifth of the top's windows and a fifth of the
-partition's, as the sign-off command chooses. The whole run's record first wrote the top's power
-without the partitions; a run of power and IR alone with ``--record`` then renewed those
-figures in ``runs/signoff.csv``.
+The runs above left no single run of the top with ``SIGNOFF PASS``. The release run, ``make
+signoff`` from a clean checkout on 2026-12-22, gave it at both levels (``release-1.0.rst``).
+The DRC deck ran on a fifth of the top's windows and a fifth of the partition's, as the sign-off
+command chooses.
