@@ -20,18 +20,25 @@ EQUIV_TIE_BOX_PINS := scan_in
 # Libraries of the proof: the slow cells, and the macros that are not black boxes
 equiv_libs = $(CELL_LIBS_SLOW) $(foreach lib,$(MACRO_LIBS_$(1)),$(if $(filter $(addsuffix _%,$(BLACKBOXES_$(1))),$(notdir $(lib))),,$(lib)))
 
-equiv-%: FORCE
-	@test -n "$(STAGES_$*)" || { echo "[$*] no layout stages for $*"; exit 1; }
-	@test -n "$(EQUIV_CLOCKS_$*)" || { echo "[$*] list the clocks of $* in EQUIV_CLOCKS_$*"; exit 1; }
-	@mkdir -p $(EQUIV_DIR)/$*
-	@echo "[$*] equiv started"
+# Prove one netlist: $(1) name of the run, $(2) level whose settings apply, $(3) folder of its
+# synthesis, $(4) netlist or empty for the last stage's
+define equiv_run
+	@test -n "$(STAGES_$(2))" || { echo "[$(1)] no layout stages for $(2)"; exit 1; }
+	@test -n "$(EQUIV_CLOCKS_$(2))" || { echo "[$(1)] list the clocks of $(2) in EQUIV_CLOCKS_$(2)"; exit 1; }
+	@mkdir -p $(EQUIV_DIR)/$(1)
+	@echo "[$(1)] equiv started"
 	@start=$$(date +%s); \
-	if $(call level_env,$*) EQUIV_LEVEL=$* EQUIV_LEVEL_DIR=$(BUILD)/$* EQUIV_DIR=$(EQUIV_DIR)/$* \
-		EQUIV_STAGES="$(STAGES_$*)" EQUIV_RTL="$(RTL_FILES)" EQUIV_BLACKBOXES="$(BLACKBOXES_$*)" \
-		EQUIV_LIBS="$(call equiv_libs,$*)" EQUIV_CLOCKS="$(EQUIV_CLOCKS_$*)" \
+	if $(call level_env,$(2)) EQUIV_LEVEL=$(2) EQUIV_LEVEL_DIR=$(3) EQUIV_DIR=$(EQUIV_DIR)/$(1) \
+		EQUIV_STAGES="$(STAGES_$(2))" EQUIV_RTL="$(RTL_FILES)" EQUIV_BLACKBOXES="$(BLACKBOXES_$(2))" \
+		EQUIV_LIBS="$(call equiv_libs,$(2))" EQUIV_CLOCKS="$(EQUIV_CLOCKS_$(2))" \
 		EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
-		EQUIV_TIE_BOX_PINS="$(if $(BLACKBOXES_$*),$(EQUIV_TIE_BOX_PINS))" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
-		EQUIV_NETLIST="$(EQUIV_NETLIST)" EQUIV_PNR_RUN="$(PNR_RUN)" \
-		tools/equiv.sh 2>&1 | tee $(EQUIV_DIR)/$*/equiv.log; then status=0; else status=1; fi; \
-	echo "[$*] equiv $$([ $$status -eq 0 ] && echo passed || echo failed) in $$(( $$(date +%s) - start )) s, log $(EQUIV_DIR)/$*/equiv.log"; \
+		EQUIV_TIE_BOX_PINS="$(if $(BLACKBOXES_$(2)),$(EQUIV_TIE_BOX_PINS))" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+		EQUIV_NETLIST="$(4)" EQUIV_PNR_RUN="$(PNR_RUN)" \
+		tools/equiv.sh 2>&1 | tee $(EQUIV_DIR)/$(1)/equiv.log; then status=0; else status=1; fi; \
+	echo "[$(1)] equiv $$([ $$status -eq 0 ] && echo passed || echo failed) in $$(( $$(date +%s) - start )) s, log $(EQUIV_DIR)/$(1)/equiv.log"; \
 	exit $$status
+endef
+
+equiv-%: FORCE
+	$(call equiv_run,$*,$*,$(BUILD)/$*,$(EQUIV_NETLIST))
+
