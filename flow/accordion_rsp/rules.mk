@@ -61,19 +61,26 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds flow
 $(TOP_BUILD)/route_check.txt: $(TOP_BUILD)/final.odb checks/route_check.py signoff/pending FORCE
 	python3 checks/route_check.py --level $(TOP) --reports $(TOP_BUILD)/reports --stage final --pending signoff/pending | tee $@
 
-# Picture of the routed top
-doc/images/$(TOP)_route.png: $(TOP_BUILD)/final.def flow/$(TOP)/picture.tcl
+# Picture of the routed top: the partitions, the top's cells coloured by unit and the M7 wires,
+# small for the README and full size beside it. PICTURE_ROUTE_DEF and PICTURE_ROUTE may name
+# another routed top and its picture.
+PICTURE_ROUTE_DEF ?= $(TOP_BUILD)/final.def
+PICTURE_ROUTE ?= doc/images/$(TOP)_route.png
+PICTURE_ROUTE_LEVEL = $(notdir $(patsubst %/,%,$(dir $(PICTURE_ROUTE_DEF))))
+
+$(PICTURE_ROUTE): $(PICTURE_ROUTE_DEF) flow/$(TOP)/picture_route.py
 	@mkdir -p $(@D)
-	$(call run_logged,$(TOP),picture_route,$(call level_env,$(TOP)) PICTURE_DEF=$(TOP_BUILD)/final.def \
-		PICTURE=$(TOP_BUILD)/route_large.png PICTURE_WIDTH=3000 $(VIEWER_RUN) flow/$(TOP)/picture.tcl)
-	convert $(TOP_BUILD)/route_large.png -resize 800x -colors 64 $@
-	@size=$$(stat -c %s $@); echo "[$(TOP)] picture $@, $$size bytes"; \
-	if [ $$size -gt 300000 ]; then echo "[$(TOP)] the picture is over 300 kB"; exit 1; fi
+	$(call run_logged,$(PICTURE_ROUTE_LEVEL),picture_route,$(call level_env,$(TOP)) PICTURE_DEF=$(PICTURE_ROUTE_DEF) \
+		PICTURE=$@ PICTURE_LARGE=$(@:.png=_large.png) $(PYTHON_EXE) flow/$(TOP)/picture_route.py)
+	@small=$$(stat -c %s $@); large=$$(stat -c %s $(@:.png=_large.png)); \
+	echo "[$(PICTURE_ROUTE_LEVEL)] picture $@, $$small bytes, full size $$large bytes"; \
+	if [ $$small -gt 300000 ]; then echo "[$(PICTURE_ROUTE_LEVEL)] the picture is over 300 kB"; exit 1; fi; \
+	if [ $$large -gt 2000000 ]; then echo "[$(PICTURE_ROUTE_LEVEL)] the full-size picture is over 2 MB"; exit 1; fi
 
 finish-$(TOP): $(TOP_BUILD)/final.odb
 gds-$(TOP): $(TOP_BUILD)/final.gds
 route-check-$(TOP): $(TOP_BUILD)/route_check.txt
-picture-route-$(TOP): doc/images/$(TOP)_route.png
+picture-route-$(TOP): $(PICTURE_ROUTE)
 .PHONY: finish-$(TOP) gds-$(TOP) route-check-$(TOP) picture-route-$(TOP)
 
 CI_STEPS += route-check-$(TOP) gds-$(TOP) pin-order-$(TOP)
