@@ -264,3 +264,4 @@ include signoff/signoff.mk
 # Gate-level simulation checks and the checks of the assembled block
 include tools/sim.mk
 include checks/checks.mk
+include flow/$(TOP)/eco1.mk
