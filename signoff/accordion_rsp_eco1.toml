@@ -104,3 +104,21 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 [[rebuilt]]
 committed = "signoff/accordion_rsp_eco1_frozen.toml"
 built = "build/accordion_rsp_eco1/frozen.toml"
+
+# Bounds of the ECO on the frozen check's figures
+#
+# The patch's cone, as the cone script counts it from the two syntheses, is 400 cells (17 new
+# registers and 383 gates) that touch 1,065 nets. A quarter more cells covers the buffers that
+# repair of the new nets may add, and half as many nets again the neighbours that the router
+# reroutes around them.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1600

@@ -127,3 +127,32 @@ clock-report-$(ECO1): $(ECO1_BUILD)/final.odb
 	@$(MAKE) --no-print-directory clock-report $(ECO1_CHECK_SETTINGS)
 
 .PHONY: target-checks-$(ECO1) sim-checks-$(ECO1) clock-report-$(ECO1)
+
+# Views of the ECO top for the hand-off of release 1.1, each corner in a session of its own
+$(ECO1_BUILD)/views/views.md5: $(ECO1_BUILD)/final.odb $(call views_sdc,$(TOP)) FORCE
+	$(call stamp,$(ECO1_BUILD)/final.odb $(call views_sdc,$(TOP)) flow/common/views.tcl flow/common/setup.tcl,$(CORNERS))
+
+define eco1_views
+	$(call run_logged,$(ECO1),views_lef,$(call level_env,$(TOP)) BUILD_DIR=$(ECO1_BUILD) VIEW=lef VIEWS_FROM=final $(PNR_RUN) flow/common/views.tcl)
+	$(foreach corner,$(CORNERS),$(call run_logged,$(ECO1),views_$(corner),$(call level_env,$(TOP)) BUILD_DIR=$(ECO1_BUILD) VIEW=timing CORNER=$(corner) VIEWS_FROM=final SDC_FILE=$(call views_sdc,$(TOP)) $(PNR_RUN) flow/common/views.tcl)
+	)
+endef
+
+$(ECO1_BUILD)/views/views.done: $(ECO1_BUILD)/views/views.md5
+	$(eco1_views)
+	@touch $@
+
+$(call view_files_in,$(TOP),$(ECO1_BUILD)): $(ECO1_BUILD)/views/views.done
+	@test -s $@
+
+views-$(ECO1): $(call view_files_in,$(TOP),$(ECO1_BUILD))
+
+# Pin order of the ECO top, which must be that of release 1.0
+$(ECO1_BUILD)/pin_order.csv: $(ECO1_BUILD)/final.odb $(TOP_BUILD)/pin_order.csv flow/$(TOP)/pin_order.tcl
+	$(call run_logged,$(ECO1),pin_order,$(call level_env,$(TOP)) BUILD_DIR=$(ECO1_BUILD) PIN_ORDER=$@.new $(PNR_RUN) flow/$(TOP)/pin_order.tcl)
+	@cmp -s $@.new $(TOP_BUILD)/pin_order.csv || { echo "[$(ECO1)] the pin order differs from release 1.0's"; exit 1; }
+	@mv $@.new $@
+	@echo "[$(ECO1)] the pin order equals release 1.0's"
+
+pin-order-$(ECO1): $(ECO1_BUILD)/pin_order.csv
+.PHONY: views-$(ECO1) pin-order-$(ECO1)

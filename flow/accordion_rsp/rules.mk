@@ -94,16 +94,22 @@ CI_STEPS += route-check-$(TOP) gds-$(TOP) pin-order-$(TOP)
 # fail a partition's pin budget and the views are still handed off, but it must have been written
 # for both corners.
 HANDOFF := $(BUILD)/handoff
+
+# The top's hand-off is that of release 1.1, the ECO top. The partition's stays that of release 1.0.
+# HANDOFF_TOP_BUILD=$(BUILD)/$(TOP) with empty HANDOFF_CHECK_SETTINGS hands off release 1.0.
+HANDOFF_TOP_BUILD ?= $(BUILD)/$(TOP)_eco1
+HANDOFF_CHECK_SETTINGS ?= $(ECO1_CHECK_SETTINGS)
+HANDOFF_CLOCK_REPORT = $(if $(HANDOFF_CHECK_SETTINGS),$(ECO1_BUILD)/checks/clock_report.txt,$(CLOCK_REPORT))
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 
 define handoff_rules
 # Copy the layout, the views and the constraints
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(patsubst $(BUILD)/$(1)/views/%,$(HANDOFF)/$(1)/%,$(call view_files,$(1))): $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/views/%
+$(patsubst $(2)/views/%,$(HANDOFF)/$(1)/%,$(call view_files_in,$(1),$(2))): $(HANDOFF)/$(1)/%: $(2)/views/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -113,22 +119,22 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(mode).sdc): $(HANDOFF)/$(1)/%.
 
 # Write the netlist without the physical cells from the final database. It must equal the final
 # netlist, which the equivalence check proves.
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v flow/common/netlist.tcl
+$(HANDOFF)/$(1)/$(1).v: $(2)/final.odb $(2)/final.v flow/common/netlist.tcl
 	@mkdir -p $$(@D)
-	$$(call run_logged,$(1),handoff_netlist,$$(call level_env,$(1)) NETLIST_STAGE=final NETLIST=$$@ $$(PNR_RUN) flow/common/netlist.tcl)
-	@cmp -s $$@ $(BUILD)/$(1)/final.v || { rm -f $$@; echo "[$(1)] the netlist of final.odb differs from final.v"; exit 1; }
+	$$(call run_logged,$(1),handoff_netlist,$$(call level_env,$(1)) BUILD_DIR=$(2) NETLIST_STAGE=final NETLIST=$$@ $$(PNR_RUN) flow/common/netlist.tcl)
+	@cmp -s $$@ $(2)/final.v || { rm -f $$@; echo "[$(1)] the netlist of final.odb differs from final.v"; exit 1; }
 	@echo "[$(1)] $$@ equals final.v"
 
 # Write the netlist with the taps, fill, decaps and supply pins
-$(HANDOFF)/$(1)/$(1)_physical.v: $(BUILD)/$(1)/final.odb flow/common/handoff_netlist.tcl
+$(HANDOFF)/$(1)/$(1)_physical.v: $(2)/final.odb flow/common/handoff_netlist.tcl
 	@mkdir -p $$(@D)
-	$$(call run_logged,$(1),handoff_physical,$$(call level_env,$(1)) NETLIST=$$@ $$(PNR_RUN) flow/common/handoff_netlist.tcl)
+	$$(call run_logged,$(1),handoff_physical,$$(call level_env,$(1)) BUILD_DIR=$(2) NETLIST=$$@ $$(PNR_RUN) flow/common/handoff_netlist.tcl)
 	@grep "^netlist:" $(BUILD)/$(1)/logs/handoff_physical.log
 
 # Extract the wires for each corner of the sign-off
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/final.odb flow/common/handoff_spef.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(2)/final.odb flow/common/handoff_spef.tcl
 	@mkdir -p $(HANDOFF)/$(1)
-	$$(call run_logged,$(1),handoff_spef,$$(call level_env,$(1)) SPEF_DIR=$(HANDOFF)/$(1) SPEF_CORNERS="$(HANDOFF_CORNERS)" $$(PNR_RUN) flow/common/handoff_spef.tcl)
+	$$(call run_logged,$(1),handoff_spef,$$(call level_env,$(1)) BUILD_DIR=$(2) SPEF_DIR=$(HANDOFF)/$(1) SPEF_CORNERS="$(HANDOFF_CORNERS)" $$(PNR_RUN) flow/common/handoff_spef.tcl)
 	@grep "^spef:" $(BUILD)/$(1)/logs/handoff_spef.log
 
 # Tabulate the budgets of the modes, for the documents too
@@ -153,19 +159,22 @@ $(HANDOFF)/$(1)/readback.txt: $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOF
 	@READBACK_CORNERS="$(HANDOFF_CORNERS)" READBACK_SUMMARY=$(BUILD)/$(1)/readback/%c.txt tclsh flow/common/handoff_corners.tcl | tee -a $$@.new
 	@mv $$@.new $$@
 
-handoff-$(1): $(HANDOFF)/$(1)/$(1).gds $(patsubst $(BUILD)/$(1)/views/%,$(HANDOFF)/$(1)/%,$(call view_files,$(1))) \
+handoff-$(1): $(HANDOFF)/$(1)/$(1).gds $(patsubst $(2)/views/%,$(HANDOFF)/$(1)/%,$(call view_files_in,$(1),$(2))) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(mode).sdc) $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(HANDOFF)/$(1)/budgets.csv $(HANDOFF)/$(1)/readback.txt
 .PHONY: handoff-$(1)
 endef
 
-$(foreach level,$(PARTITION) $(TOP),$(eval $(call handoff_rules,$(level))))
+view_files_in = $(2)/views/$(1).lef $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib)
+
+$(eval $(call handoff_rules,$(PARTITION),$(BUILD)/$(PARTITION)))
+$(eval $(call handoff_rules,$(TOP),$(HANDOFF_TOP_BUILD)))
 
 handoff-readback: $(HANDOFF)/$(PARTITION)/readback.txt $(HANDOFF)/$(TOP)/readback.txt
 
-handoff: handoff-$(PARTITION) handoff-$(TOP) pin-order-$(TOP)
-	-@$(MAKE) --no-print-directory clock-report
-	@test -s $(CLOCK_REPORT) || { echo "[handoff] no clock report"; exit 1; }
-	cp $(TOP_BUILD)/pin_order.csv $(CLOCK_REPORT) $(HANDOFF)/$(TOP)/
+handoff: handoff-$(PARTITION) handoff-$(TOP) $(HANDOFF_TOP_BUILD)/pin_order.csv
+	-@$(MAKE) --no-print-directory clock-report $(HANDOFF_CHECK_SETTINGS)
+	@test -s $(HANDOFF_CLOCK_REPORT) || { echo "[handoff] no clock report"; exit 1; }
+	cp $(HANDOFF_TOP_BUILD)/pin_order.csv $(HANDOFF_CLOCK_REPORT) $(HANDOFF)/$(TOP)/
 	@ls -l $(HANDOFF)/*
 .PHONY: handoff handoff-readback
