@@ -8,7 +8,7 @@
 MUTANT_CASES := tests/cases/mutants
 MUTANT_NAMES = $(basename $(notdir $(wildcard $(MUTANT_CASES)/*.patch)))
 MUTANT_DIR = $(BUILD)/equiv-mutants
-MUTANT_BUDGET_S := 1800
+MUTANT_BUDGET_S := 1500
 
 # The top keeps the partition of vault 3 whole and boxes the other seven
 MUTANT_KEEP_accordion_rsp := u_vault3
@@ -33,25 +33,55 @@ MUTANT_EXPECT_vault_partition-7-fourth := different
 # Shadow proofs, each a list of checkers that must all pass, of which a later one may take
 # what an earlier one proves. The top's shows that the landing's lanes agree from the sixth
 # edge on and that the merge and the sealer are then held in reset for three more edges, and
-# its lemma that these forget any earlier state in three edges of reset. The partition's takes
-# four: every closed response holds a beat, in the pipeline and in the queue; so a read with a
-# follow packet has a lead of at least one beat and its tail; and given that, the buffer's
-# lanes agree.
+# its lemma that these forget any earlier state in three edges of reset. The partition's runs
+# seven in order: every closing response holds a beat; the drain dequeues no more than the
+# queue holds and queues only closing responses; so the queue's first two entries hold a beat;
+# so a read with a follow packet has a lead of at least one beat and its tail; given that, the
+# mutant's assembly writes the same columns as the RTL's; the lanes read only FLITs written
+# since the reset; and given both, a second buffer on the mutant's columns drives the same ports.
 MUTANT_SHADOW_accordion_rsp-22 := tb/formal/landing_shadow.sv tb/formal/reset_window.sv
 MUTANT_SHADOW_accordion_rsp-22-held := tb/formal/landing_shadow.sv
-MUTANT_SHADOW_vault_partition-7 := tb/formal/response_lemma.sv tb/formal/queue_lemma.sv tb/formal/drain_lemma.sv \
-	tb/formal/assembly_shadow.sv
+MUTANT_SHADOW_vault_partition-7 := tb/formal/response_lemma.sv tb/formal/dequeue_lemma.sv \
+	tb/formal/queue_lemma.sv tb/formal/drain_lemma.sv tb/formal/assembly_shadow.sv \
+	tb/formal/window_lemma.sv tb/formal/buffer_shadow.sv
 MUTANT_SHADOW_vault_partition-7-fourth := tb/formal/assembly_shadow.sv
 equiv-mutant-accordion_rsp-22: equiv-lemma-merge_stage
 
 # Wires that each checker cuts to take any value
 SHADOW_CUTS_landing_shadow := lane_grant u_vault3.column_flit u_vault3.column_enable u_vault3.column_row
-SHADOW_CUTS_assembly_shadow := bank_data read_enable lead_valid lead_first lead_end lead_count lead_bank \
-	lead_header lead_crc follow_valid follow_end follow_count follow_bank follow_header follow_crc
+SHADOW_CUTS_response_lemma := head_valid head_tag head_index head_last release_onehot bank_write_go
+SHADOW_CUTS_dequeue_lemma := queue_occupancy queue_first_slot queue_first_beats queue_second_slot \
+	queue_second_beats complete_valid complete_slot complete_beats pop_count tags flags crcs
+SHADOW_CUTS_queue_lemma := queue_enqueue queue_dequeue complete_beats complete_slot
 SHADOW_CUTS_drain_lemma := complete_valid complete_slot complete_beats queue_occupancy queue_first_slot \
 	queue_first_beats queue_second_slot queue_second_beats pop_count tags flags crcs
-SHADOW_CUTS_queue_lemma := queue_enqueue queue_dequeue complete_beats complete_slot
-export SHADOW_CUTS_landing_shadow SHADOW_CUTS_assembly_shadow SHADOW_CUTS_drain_lemma SHADOW_CUTS_queue_lemma
+SHADOW_READ_CUTS := bank_data read_enable lead_valid lead_first lead_end lead_count lead_bank \
+	lead_header lead_crc follow_valid follow_end follow_count follow_bank follow_header follow_crc
+SHADOW_CUTS_assembly_shadow := $(SHADOW_READ_CUTS) u_flit_assembly.lead_crc_advanced \
+	u_flit_assembly.follow_crc_advanced u_shadow.u_mutant.lead_crc_advanced \
+	u_shadow.u_mutant.follow_crc_advanced
+SHADOW_CUTS_window_lemma := $(SHADOW_READ_CUTS)
+SHADOW_CUTS_buffer_shadow := column_flit u_buffer_shadow.mutant_column_flit u_flit_assembly.place_enable \
+	u_flit_assembly.place_row u_flit_assembly.place_tail
+export SHADOW_CUTS_landing_shadow SHADOW_CUTS_response_lemma SHADOW_CUTS_dequeue_lemma SHADOW_CUTS_queue_lemma \
+	SHADOW_CUTS_drain_lemma SHADOW_CUTS_assembly_shadow SHADOW_CUTS_window_lemma SHADOW_CUTS_buffer_shadow
+
+# Engines other than ABC's PDR, with the depth of k-induction, which closes these four in
+# minutes where PDR was still adding frames. A trace that must pass the reset needs a deeper
+# search than four steps, so the mutant that must differ runs the assembly's step with PDR.
+SHADOW_ENGINE_queue_lemma := smtbmc yices
+SHADOW_DEPTH_queue_lemma := 20
+SHADOW_ENGINE_assembly_shadow := smtbmc yices
+SHADOW_DEPTH_assembly_shadow := 4
+SHADOW_ENGINE_window_lemma := smtbmc yices
+SHADOW_DEPTH_window_lemma := 20
+SHADOW_ENGINE_buffer_shadow := smtbmc yices
+SHADOW_DEPTH_buffer_shadow := 4
+equiv-mutant-vault_partition-7-fourth: SHADOW_ENGINE_assembly_shadow := abc pdr
+equiv-mutant-vault_partition-7-fourth: SHADOW_DEPTH_assembly_shadow :=
+export SHADOW_ENGINE_queue_lemma SHADOW_DEPTH_queue_lemma SHADOW_ENGINE_assembly_shadow \
+	SHADOW_DEPTH_assembly_shadow SHADOW_ENGINE_window_lemma SHADOW_DEPTH_window_lemma \
+	SHADOW_ENGINE_buffer_shadow SHADOW_DEPTH_buffer_shadow
 
 mutant_level = $(firstword $(subst -, ,$(1)))
 mutant_libs = $(CELL_LIBS_SLOW) $(MACRO_LIBS_$(PARTITION))
