@@ -1,4 +1,4 @@
-// Drain: a read with a follow packet has a lead of at least one beat and its tail
+// Drain: shape of a read
 module drain_lemma (
   input  wire       clk,
   input  wire       rst_n,
@@ -12,7 +12,8 @@ module drain_lemma (
   input  wire       lead_valid,
   input  wire       lead_end,
   input  wire [2:0] lead_count,
-  input  wire       follow_valid
+  input  wire       follow_valid,
+  input  wire [2:0] follow_count
 );
 
   // Hold the reset for six edges, in functional mode
@@ -36,9 +37,13 @@ module drain_lemma (
               && (queue_occupancy == 6'd0 || queue_first_beats != 4'd0)
               && (queue_occupancy <= 6'd1 || queue_second_beats != 4'd0));
 
+  // Check the follow packet's lead, and that one read places at most six FLITs
   always @(*)
-    if (edges >= 3'd6)
+    if (edges >= 3'd6) begin
       assert (!follow_valid || (lead_valid && lead_end && lead_count != 3'd0));
+      assert (!lead_valid || lead_count <= 3'd4);
+      assert (!follow_valid || {1'b0, lead_count} + {1'b0, follow_count} <= 4'd4);
+    end
 
 endmodule
 

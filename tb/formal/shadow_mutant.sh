@@ -60,20 +60,22 @@ say "mutant of $module beside the RTL's"
 
 # Write a job for each checker. The RTL's own assertions stay out, as in synthesis. Cut wires,
 # which each checker names in SHADOW_CUTS_<checker>, take any value in every cycle, alike for
-# the design and its shadow.
+# the design and its shadow. ABC's PDR proves a checker unless SHADOW_ENGINE_<checker> names
+# another engine, such as k-induction to the depth in SHADOW_DEPTH_<checker>.
 files=()
 for file in "$sources"/*; do
   files+=("$(basename "$file")")
 done
 write_job() {
-  local checker=$1 cuts=$2
+  local checker=$1 cuts=$2 engine=$3 depth=$4
   echo "[options]"
   echo "mode prove"
   echo "multiclock on"
   echo "vcd off"
+  [[ -n $depth ]] && echo "depth $depth"
   echo
   echo "[engines]"
-  echo "abc pdr"
+  echo "$engine"
   echo
   echo "[script]"
   echo "read_slang -D SYNTHESIS --top $level --ignore-timing ${files[*]} $(basename "$checker")"
@@ -96,21 +98,40 @@ failed=""
 for checker in $MUTANT_SHADOW; do
   job=$(basename "$checker" .sv)
   cuts_name=SHADOW_CUTS_$job
+  engine_name=SHADOW_ENGINE_$job
+  depth_name=SHADOW_DEPTH_$job
   cuts=${!cuts_name:-}
-  write_job "$checker" "$cuts" > "$work_dir/$job.sby"
-  say "proving with $job, at most $MUTANT_BUDGET_S s, expecting $MUTANT_EXPECT"
+  engine=${!engine_name:-abc pdr}
+  depth=${!depth_name:-}
+  write_job "$checker" "$cuts" "$engine" "$depth" > "$work_dir/$job.sby"
+  say "proving with $job ($engine${depth:+, depth $depth}), at most $MUTANT_BUDGET_S s, expecting $MUTANT_EXPECT"
   start=$(date +%s)
   status=0
   (cd "$work_dir" && timeout $((MUTANT_BUDGET_S + 60)) sby -f "$job.sby") > "$work_dir/$job.out" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
   verdict=$(grep -o "DONE ([A-Z]*, rc=[0-9]*)" "$work_dir/$job.out" | tail -1 || true)
-  engine=$(grep -o "engine_0: Status returned by engine: [A-Z]*" "$work_dir/$job.out" | tail -1 | awk '{print $NF}' || true)
-  echo "$name $job exit $status ${seconds} s: ${verdict:-no verdict}, prover ${engine:-no answer}" >> "$work_dir/result.txt"
+
+  # Read the engine's own word, since the run can end in an error after a counterexample when
+  # the witness converter stops on a cut wire. k-induction passes only when both its base case
+  # and its induction pass, and fails only on a base case, which is a trace from the reset.
+  if [[ $engine == smtbmc* ]]; then
+    if grep -q "Status returned by engine for basecase: FAIL" "$work_dir/$job.out"; then
+      outcome=FAIL
+    elif grep -q "Status returned by engine for basecase: pass" "$work_dir/$job.out" \
+      && grep -q "Status returned by engine for induction: pass" "$work_dir/$job.out"; then
+      outcome=PASS
+    else
+      outcome=""
+    fi
+  else
+    outcome=$(grep -o "engine_0: Status returned by engine: [A-Z]*" "$work_dir/$job.out" | tail -1 | awk '{print $NF}' || true)
+  fi
+  echo "$name $job exit $status ${seconds} s: ${verdict:-no verdict}, prover ${outcome:-no answer}" >> "$work_dir/result.txt"
   for wire in $cuts; do
     grep -q "Making wire $level.$wire a cutpoint" "$work_dir/$job/model/design.log" 2>/dev/null || \
       fail "$job: the wire $wire was not cut, see $work_dir/$job/model/design.log"
   done
-  case $verdict:$engine in
+  case $verdict:$outcome in
     "DONE (PASS, rc=0)":PASS)
       say "$job: proved ($seconds s)"
       ;;
