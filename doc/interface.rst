@@ -493,6 +493,19 @@ therefore be reset with ``rst_n``, and every credit for a frame sent before
 ``rst_n`` rises must arrive before the reload. A later one would leave one
 credit too many.
 
+From release 1.1, the CREDIT_LOST register counts the credits that the counter
+drops because it is full, so that you can find a link controller that returns
+too many credits. A credit is counted when it arrives at an edge at which the
+count is 255 and no frame takes a credit, and when it arrives in the cycle of a
+load of 255. Credits dropped while ``rst_n`` is low and credits overwritten by
+the reload are not counted, even where the count reached 255 before the
+reload. From the cycle of the reload on, a credit lost at 255 is also counted
+before the link is enabled, although a later load replaces the count.
+
+CREDIT_LOST is updated one ``clk`` cycle after the credit is lost. The access
+handshake hides this delay, so a read includes every credit lost before its
+setup phase.
+
 APB registers
 =============
 
@@ -550,6 +563,12 @@ Register map
      - RO
      -
      - Bits 7:0 the credit count
+   * - 0x018
+     - CREDIT_LOST
+     - RO, write clears
+     - 0
+     - Bits 15:0 credits that the counter dropped because it was full
+       (release 1.1)
    * - 0x100 + 0x10i
      - CORRECTED<i>
      - RO, write clears
@@ -567,11 +586,11 @@ Register map
      - Protocol errors of vault i
 
 Bits not listed read as 0 and are ignored on write. WEIGHTS reads back the
-value written, and the scheduler treats a weight of 0 as 1. The counters are
-16 bits, in bits 15:0, and saturate at 0xFFFF. A write of any data to a
-counter clears it. Writes to STATUS and CREDITS are ignored and end without
-error. Any other address ends with ``apb_slverr`` and read data 0, and has no
-effect.
+value written, and the scheduler treats a weight of 0 as 1. The counters and
+CREDIT_LOST are 16 bits, in bits 15:0, and saturate at 0xFFFF. A write of any
+data to a counter or to CREDIT_LOST clears it. Writes to STATUS and CREDITS
+are ignored and end without error. Any other address ends with ``apb_slverr``
+and read data 0, and has no effect.
 
 STATUS bit 0 is set as soon as ``rst_n`` falls and clears two or three
 ``apb_clk`` edges after ``clk``'s logic leaves reset. STATUS bit 1 shows a flag
@@ -588,9 +607,10 @@ when ``clk`` has taken the configuration. Because every write sends all three
 registers, the first write after a reset of ``apb_clk``'s logic also sends the
 defaults of the registers not yet rewritten, so rewrite CTRL last.
 
-A TOKENS write, a read of TOKENS, CREDITS or a counter, and a counter clear are
-carried out on ``clk`` through a handshake of the same kind, and end when
-``clk`` has acknowledged them. A read returns the value sampled on ``clk``
+A TOKENS write, a read of TOKENS, CREDITS, a counter or CREDIT_LOST, and a
+clear of a counter or CREDIT_LOST are carried out on ``clk`` through a
+handshake of the same kind, and end when ``clk`` has acknowledged them
+(CREDIT_LOST from release 1.1). A read returns the value sampled on ``clk``
 when the request arrives there. While STATUS bit 0 is set, such an access ends
 at once with ``apb_slverr`` and has no effect, and one that is waiting when the
 bit sets ends the same way. A TOKENS write that ends with ``apb_slverr`` adds
@@ -615,16 +635,16 @@ behind it is in reset.
    * - ``rst_n``
      - Every ``vault<i>_ready`` is low at once. No frame is launched from the
        third edge after ``rst_n`` falls. Slots, packets in the block,
-       credits, counters, the sequence number, the token pool and the
-       scheduler's turn are cleared, and ``clk``'s copy of the configuration
-       takes the APB reset defaults
+       credits, counters, CREDIT_LOST (release 1.1), the sequence number, the
+       token pool and the scheduler's turn are cleared, and ``clk``'s copy of
+       the configuration takes the APB reset defaults
      - ``clk``'s logic asks the APB side for the configuration. The reload
        carries CTRL, WEIGHTS and CREDIT_INIT and never tokens. Until it has
        been loaded, every ``ready`` stays low and no frame is launched
    * - ``apb_rst_n``
      - ``apb_ready`` is low at once. CTRL, WEIGHTS and CREDIT_INIT take their
-       defaults. ``clk``'s logic keeps its configuration, counters, credits
-       and token pool and goes on working
+       defaults. ``clk``'s logic keeps its configuration, counters,
+       CREDIT_LOST (release 1.1), credits and token pool and goes on working
      - ``clk``'s copy of the configuration changes only at the next
        configuration write or reload
 
@@ -684,29 +704,39 @@ resource, or says that the order is free.
        logic asks for it
      - The reload is sent after ``apb_rst_n`` is released, with the APB
        registers' values at that time
-   * - Counter read or clear, TOKENS or CREDITS access, during a reset of
-       ``clk``'s logic
-     - See Access rules
+   * - Counter or CREDIT_LOST read or clear, TOKENS or CREDITS access,
+       during a reset of ``clk``'s logic
+     - See Access rules. CREDIT_LOST from release 1.1
    * - Counter read or clear while an event of that counter occurs
      - A read includes every event before its setup phase. Events between
        the setup phase and the end of the access may or may not be in the
        value read, or in the count left after a clear. Every event after the
        access ends is counted
+   * - CREDIT_LOST read or clear while a credit is lost (release 1.1)
+     - As for a counter. A read includes every credit lost before its setup
+       phase. Credits lost between the setup phase and the end of the access
+       may or may not be in the value read, or in the count left after a
+       clear. Every credit lost after the access ends is counted
    * - Configuration or TOKENS write when ``apb_rst_n`` asserts during the
        access
      - The access is abandoned. ``clk`` gets either the whole written value or
        nothing (the previous configuration, or no tokens added), never a part
        of it and never the APB defaults
-   * - Counter clear when ``apb_rst_n`` asserts during the access
-     - The counter is either cleared or left as it is
+   * - Counter or CREDIT_LOST clear when ``apb_rst_n`` asserts during the
+       access
+     - The register is either cleared or left as it is. CREDIT_LOST from
+       release 1.1
    * - TOKENS write during a reset of ``clk``'s logic
      - See Access rules. The pool is empty after that reset in any case
    * - Credit in the cycle in which a frame takes one
-     - Both count, so the count is unchanged
+     - Both count, so the count is unchanged. No credit is lost, even at 255
    * - Credit in the cycle of a load of the counter
-     - Added to the loaded count, so no credit is lost
+     - Added to the loaded count. No credit is lost when the loaded value is
+       below 255
+   * - Credit in the cycle of a load of 255 (release 1.1)
+     - The count is 255 and the credit is lost. CREDIT_LOST counts it
    * - Credit during a reset of ``clk``'s logic
-     - Dropped (see Credits)
+     - Dropped (see Credits). From release 1.1, not counted in CREDIT_LOST
    * - Drain reads a bank that an incoming beat must be written to
      - The read goes first. The beat waits, ``ready`` may fall, and no beat is
        lost or reordered

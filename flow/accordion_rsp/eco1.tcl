@@ -22,6 +22,29 @@ foreach run_corner $run_corners {
 }
 report_timing_summary $build_dir/reports/eco_start_timing.txt $build_dir/reports/eco_start_paths.txt
 
+# Report the worst setup and hold slack at the register inputs that the change touches
+proc report_changed_ends {stage names file} {
+  set pins {}
+  foreach name $names {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} [lindex $name 0]]/[lindex $name 1]]
+    if {[llength $pin] == 0} {
+      error "eco: no pin [lindex $name 0]/[lindex $name 1] at $stage"
+    }
+    lappend pins $pin
+  }
+  set setup [lindex [find_timing_paths -to $pins -path_delay max -sort_by_slack] 0]
+  set hold [lindex [find_timing_paths -to $pins -path_delay min -sort_by_slack] 0]
+  set line [format "%s: %d register inputs, setup %.1f ps at %s, hold %.1f ps at %s" $stage [llength $pins] \
+    [get_property $setup slack] [get_full_name [get_property $setup endpoint]] \
+    [get_property $hold slack] [get_full_name [get_property $hold endpoint]]]
+  puts $line
+  set channel [open $file a]
+  puts $channel $line
+  close $channel
+}
+file delete $build_dir/reports/eco_changed_ends.txt
+report_changed_ends start $eco_changed_pins $build_dir/reports/eco_changed_ends.txt
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -386,6 +409,12 @@ foreach run_corner $run_corners {
 }
 report_timing_summary $build_dir/reports/final_timing.txt $build_dir/reports/final_paths.txt
 report_watched_paths final $build_dir/reports/final_watched.txt
+report_changed_ends final $eco_changed_pins $build_dir/reports/eco_changed_ends.txt
+set new_ends {}
+foreach flop $eco_flops {
+  lappend new_ends [list [string map {\[ [ \] ]} [lindex $flop 0]] D]
+}
+report_changed_ends final-new $new_ends $build_dir/reports/eco_changed_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.txt
 report_cells $build_dir/reports/final_cells.txt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
