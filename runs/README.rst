@@ -175,9 +175,9 @@ caught all but two of them. Mutant 24 forces bit 0 of vault 3's number to the va
 already has, and it is proved equivalent at the ports from reset
 (``make equiv-mutant-accordion_rsp-24``). Mutant 7 changes the second FLIT of a bank read only
 when the read places no FLIT there, so that column is not written, or when a follow tail would
-fall there, which no read from reset has. Its proof (``make equiv-mutant-vault_partition-7``) is
-open, because the lemma that every closed response holds a beat gave the prover no answer. The
-record ``mutant-survivors.rst`` describes both.
+fall there, which no read from reset has. Its proof (``make equiv-mutant-vault_partition-7``) was
+open at release 1.0 and passed on 2026-12-22 in seven steps, 531 s in all, once each step stated
+its invariant. The record ``mutant-survivors.rst`` describes both.
 
 Survivors of the runs at 56 slots: partition 7 as below; top 17 (``tail_sealer.v`` line 59, bit 16
 of the token pool's sum for two tails stuck at 0), caught since by the token pool part of
