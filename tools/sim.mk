@@ -11,6 +11,9 @@ SIM_TIMEOUT_S := 600
 SIM_DIR ?= $(BUILD)/sim
 SIM_SEED ?= 1
 
+# Folder of the simulation testbenches; a patched copy serves an ECO
+SIM_TB_DIR ?= tb
+
 # Netlists. The top's is written from SIM_DB_<top>; give SIM_NETLIST_<top> to use another.
 SIM_NETLIST_$(PARTITION) ?= $(BUILD)/$(PARTITION)/final.v
 SIM_DB_$(TOP) ?= $(BUILD)/$(TOP)/place.odb
@@ -90,7 +93,7 @@ $(SIM_DIR)/$(1)/chains.txt: $(SIM_DIR)/$(1)/chains.md5 $(SIM_THRESHOLD_MODELS)
 
 scan-shift-$(1): sim-models $(SIM_DIR)/$(1)/chains.txt
 	$$(call sim_check,scan_shift_$(1),$$(SIM_GATE_OPTIONS) $$(addprefix -v ,$$(SIM_CELL_MODELS)) $$(SIM_MACRO_MODELS) \
-		$$(SIM_NETLISTS_$(1)) tb/scan_shift_tb.sv --top scan_shift_tb -G TOP_LEVEL=$(SCAN_TOP_LEVEL_$(1)) \
+		$$(SIM_NETLISTS_$(1)) $(SIM_TB_DIR)/scan_shift_tb.sv --top scan_shift_tb -G TOP_LEVEL=$(SCAN_TOP_LEVEL_$(1)) \
 		+chains=$(SIM_DIR)/$(1)/chains.txt +seed=$$(SIM_SEED),SCAN SHIFT PASS)
 .PHONY: scan-shift-$(1)
 endef
@@ -102,8 +105,8 @@ RESET_main_first := +reset_cycles=48 +apb_reset_cycles=5
 RESET_apb_first := +reset_cycles=80 +apb_reset_cycles=4
 
 sim_reset_gate = $(call sim_check,reset_state_$(TOP)_$(1),$(SIM_GATE_OPTIONS) $(addprefix -v ,$(SIM_CELL_MODELS)) \
-	$(SIM_MACRO_MODELS) $(SIM_NETLISTS_$(TOP)) tb/reset_state_tb.sv --top reset_state_tb $(RESET_$(1)),RESET STATE PASS)
-sim_reset_rtl = $(call sim_check,reset_state_rtl_$(1),$(RTL_FILES) $(SIM_RTL_MODELS) tb/reset_state_tb.sv \
+	$(SIM_MACRO_MODELS) $(SIM_NETLISTS_$(TOP)) $(SIM_TB_DIR)/reset_state_tb.sv --top reset_state_tb $(RESET_$(1)),RESET STATE PASS)
+sim_reset_rtl = $(call sim_check,reset_state_rtl_$(1),$(RTL_FILES) $(SIM_RTL_MODELS) $(SIM_TB_DIR)/reset_state_tb.sv \
 	--top reset_state_tb $(RESET_$(1)),RESET STATE PASS)
 
 reset-state-$(TOP): sim-models $(SIM_NETLISTS_$(TOP))
