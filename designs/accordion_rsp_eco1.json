@@ -78,7 +78,9 @@
       "+test=short_packets",
       "+test=stalls",
       "+test=errors",
-      "+test=slots"
+      "+test=slots",
+      "+test=credit_lost",
+      "+test=credit_resets"
     ]
   },
   "spec": "doc/interface.rst",

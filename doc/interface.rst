@@ -496,8 +496,8 @@ credit too many.
 From release 1.1, the CREDIT_LOST register counts the credits that the counter
 drops because it is full, so that you can find a link controller that returns
 too many credits. A credit is counted when it arrives at an edge at which the
-count is 255 and no frame takes a credit, and when it arrives in the cycle of a
-load of 255. Credits dropped while ``rst_n`` is low and credits overwritten by
+count is 255, no frame takes a credit and the counter is not loaded, and when
+it arrives in the cycle of a load of 255. Credits dropped while ``rst_n`` is low and credits overwritten by
 the reload are not counted, even where the count reached 255 before the
 reload. From the cycle of the reload on, a credit lost at 255 is also counted
 before the link is enabled, although a later load replaces the count.
@@ -505,6 +505,13 @@ before the link is enabled, although a later load replaces the count.
 CREDIT_LOST is updated one ``clk`` cycle after the credit is lost. The access
 handshake hides this delay, so a read includes every credit lost before its
 setup phase.
+
+Every credit is therefore either in the count, spent on a frame or counted as
+lost. Once the link is at rest, the credits returned since the last load equal
+the frames sent since that load, plus the credits counted in CREDIT_LOST since
+then, plus CREDITS, minus the value loaded. This holds exactly, and it is the
+check to use when the order of a credit and a frame in one cycle is not
+known.
 
 APB registers
 =============

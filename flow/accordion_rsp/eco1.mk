@@ -121,7 +121,7 @@ target-checks-$(ECO1): $(ECO1_BUILD)/final.odb
 
 sim-checks-$(ECO1): $(ECO1_BUILD)/final.odb $(ECO1_SRC)/applied.txt
 	@$(MAKE) --no-print-directory sim-checks SIM_DB_$(TOP)=$(ECO1_BUILD)/final.odb SIM_DIR=$(ECO1_BUILD)/sim \
-		RTL_FILES="$(ECO1_RTL)"
+		RTL_FILES="$(ECO1_RTL)" SIM_TB_DIR=$(ECO1_SRC)/tb
 
 clock-report-$(ECO1): $(ECO1_BUILD)/final.odb
 	@$(MAKE) --no-print-directory clock-report $(ECO1_CHECK_SETTINGS)
