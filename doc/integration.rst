@@ -342,7 +342,8 @@ returns 0. The APB master must honour these rules:
 
 * While ``clk``'s logic is in reset, and for two or three ``apb_clk`` edges
   after it leaves reset (STATUS bit 0), a TOKENS access, a read of TOKENS,
-  CREDITS or a counter, or a counter clear ends at once with ``apb_slverr``
+  CREDITS, a counter or CREDIT_LOST (release 1.1), or a clear of a counter or
+  CREDIT_LOST ends at once with ``apb_slverr``
   and has no effect. One that is waiting when the reset comes ends the same
   way, so no access hangs across a reset of ``clk``'s logic.
 * CTRL, WEIGHTS and CREDIT_INIT are sent to ``clk`` together by every write
@@ -422,11 +423,39 @@ holds the reset synchronisers transparent.
      - The top's ``apb_clk`` flops
      - ``apb_clk``
 
+Release 1.1
+===========
+
+Release 1.1 adds one APB register, CREDIT_LOST at 0x018, which counts the
+credits that the credit counter drops because it is full (see the interface
+specification, Credits and Register map). Software that reads 0x018 on a
+release 1.0 block gets ``apb_slverr``, and on release 1.1 the count.
+
+The change was made as an ECO on the routed top of release 1.0, so that for
+integration the block stands where it stood:
+
+* The outline, the pins, their order and shapes, the power grid and the
+  partitions are those of release 1.0. ``make handoff`` checks that the pin
+  order of the ECO's database equals release 1.0's, and the sign-off's frozen
+  check found no start cell moved.
+* The partition's GDS, abstract, Liberty, netlists and wires are release
+  1.0's, so its clock budget of 300 ps and its port budgets stand.
+* The top's GDS, netlists, wires, abstract and Liberty are new, written from
+  the ECO's database. The top gained 443 cells and lost 310, all in the APB
+  block, the request crossing, the error counters and the credit counter.
+* The top's worst paths did not move: flat setup +5.3 ps and hold +8.3 ps,
+  insertion 547.4 ps and skew 69.2 ps. The clock report of each placement
+  was written again from the ECO's extracted block, and the partitions' pins
+  lie within -3.4 to +10.8 ps of their budget, as at release 1.0.
+* The constraints of both modes are unchanged.
+
 Hand-off views
 ==============
 
 ``make handoff`` builds both levels from a clean checkout through the whole
-flow and writes the hand-off to ``build/handoff/<level>/``. Each file is
+flow, and the ECO top of release 1.1, and writes the hand-off to
+``build/handoff/<level>/``. The top's files are those of release 1.1 (see
+Release 1.1 below), and the partition's those of release 1.0. Each file is
 rebuilt when the content of its inputs changes, and ``make handoff-<level>``
 builds one level. The read-back alone is ``make handoff-readback``. The files
 below are those that ``make handoff`` wrote from the databases of L33.
