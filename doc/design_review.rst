@@ -322,3 +322,157 @@ target-checks``, ``make clock-report`` and ``make hold-buffers``).
      - Fixed. The views of L33, written by ``make handoff``, read the
        partition's slow, typical and fast view for the corner of the same
        name
+
+Change order 1 (release 1.1)
+============================
+
+Change order 1 adds CREDIT_LOST (0x018), which counts the credits that the
+credit counter drops at 255. The change was reviewed by working concrete cases
+through the interface specification (sections Credits, APB registers, Resets
+and Concurrent requests), the RTL patch and the testbench patch of the ECO.
+Both patches were applied to a copy of the sources and simulated with
+Verilator at seed 1, where all twelve testbench runs passed. Three mutants of
+the credit counter were made by hand, and a directed simulation drove the
+reload window, a load over a full counter and a full counter in traffic. The
+timing figures are taken from the ECO's run record (Change order 1: the
+lost-credit counter as an ECO) and were not rerun. The sign-off of the changed
+top and the gate-level runs were not run for these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - C1
+     - The ``apb`` run of release 1.0 lists 0x018 among the unmapped
+       addresses and requires ``apb_slverr`` on a read and a write there. On
+       the changed RTL both end without error, and the run fails with two
+       errors.
+     - High
+     - The testbench patch puts 0x024 in its place, and ``apb`` now reads
+       CREDIT_LOST after reset and clears it.
+     - ``apb``
+     - Pass with both patches. With the RTL patch alone ``apb`` failed on
+       0x018, and the other nine runs of release 1.0 passed
+   * - C2
+     - No run has a credit arrive in the cycle of a load below 255 while the
+       count is already 255. The write trials first load 0, so the count is
+       about 40 when their load lands, and the reload trials start from a
+       reset. A mutant without the load term of the full-count condition
+       (and without the new assertion) counts that credit as lost and still
+       passes ``credit_lost``, ``credit_resets`` and ``apb``.
+     - Medium
+     - None yet. A load trial should load 255 first and then load 40 across
+       the stream of 200 credits. The credits lost plus CREDITS minus 40 must
+       then equal 200, and CREDITS minus 40 must equal the first trial's
+       count.
+     - ``credit_lost``, to be extended with that trial
+     - Open. In the directed simulation, 300 credits across a load of 16
+       over a full counter gave a sum of 300 on the changed RTL and 301 on
+       the mutant
+   * - C3
+     - As first written, the change counted a credit at an edge at which the
+       count is 255 and no frame takes one, without excluding a load. After a
+       load of 255 on a disabled link, a load of 16 with a credit in its
+       cycle leaves 17, yet that rule counts the credit as lost. The release
+       1.0 row for a credit in the cycle of a load also said that no credit
+       is ever lost.
+     - Medium
+     - The specification now excludes a cycle with a load, gives the load of
+       255 its own row, and limits the release 1.0 row to loaded values below
+       255. The RTL already excluded the load.
+     - ``credit_lost``, once the trial of C2 is added
+     - Specification fixed. No run reaches the case yet
+   * - C4
+     - ``rst_n`` is released while ``apb_rst_n`` holds back the reload, and
+       400 credits arrive. The count reaches 255 before the reload, so 142 of
+       them are both dropped at 255, which the change counts, and
+       overwritten by the reload, which it does not count.
+     - Medium
+     - The specification counts lost credits only from the cycle of the
+       reload on. The RTL gates the count with the flag that sets when the
+       configuration is loaded, and after the reload CREDIT_LOST reads 0 and
+       CREDITS 16.
+     - ``credit_resets``
+     - Pass. A mutant without the gate fails ``credit_resets`` with two
+       errors and passes ``credit_lost`` and ``apb``
+   * - C5
+     - The specification states that the credits returned since the last
+       load equal the frames, CREDIT_LOST and CREDITS less the loaded value
+       exactly. After 70,000 credits on a disabled link at 255, CREDIT_LOST
+       stands at 0xFFFF and the sum falls 4,465 short. A credit lost during a
+       clear that does not keep it is in neither register, so the sum is also
+       short after such a clear.
+     - Low
+     - The rule should hold only while CREDIT_LOST is below 0xFFFF and no
+       clear has overlapped a lost credit since the load.
+     - A correction of the text, which no run needs
+     - Open
+   * - C6
+     - The specification does not say which frame a credit meets in the
+       counter. On the changed RTL, a credit sampled at edge e and the frame
+       that the link controller samples at edge e+7 fall in one cycle of the
+       counter, and CREDIT_LOST changes at edge e+2, where the specification
+       says one cycle after the loss. The testbench therefore allows any
+       delay from 1 to 16 edges, and a read in traffic is checked only
+       against a range.
+     - Low
+     - The Credits section should state the seven edges, and the testbench
+       model can then take that one delay. The sum at rest is exact without
+       it.
+     - ``credit_lost``, for reads in traffic
+     - Open. The sum at rest catches the mutant that counts a credit spent
+       on a frame as lost (``credit_lost`` and ``credit_resets`` 6 errors
+       each)
+   * - C7
+     - A credit with and without a frame at 255 and at 254, and a credit in
+       the cycle of a load of 255 and of 254, were worked through the counter
+       and found consistent. A load and a frame never fall in one cycle,
+       because loads stop at the first enable and the scheduler registers
+       the enable.
+     - None
+     - No fault was found.
+     - ``credit_lost``
+     - Pass
+   * - C8
+     - A reset of each domain alone and the first access after each reset
+       were worked through and found consistent. The pipelined reset clears
+       the event and the count on one edge, a read in flight ends with
+       ``apb_slverr``, the count survives ``apb_rst_n``, and a clear cut off
+       by ``apb_rst_n`` acts or not.
+     - None
+     - No fault was found.
+     - ``credit_resets``, ``reset_main`` and ``reset_apb``
+     - Pass
+   * - C9
+     - A clear at the edge at which a lost credit is counted, and reads and
+       clears at 0xFFFF, were worked through and found consistent. The clear
+       wins, which the rule for an event during a clear allows.
+     - None
+     - No fault was found.
+     - ``credit_lost``
+     - Pass
+   * - C10
+     - The decode of 0x018 was found consistent. It uses counter index 3,
+       which no counter address reaches because 0x10C stays unmapped, so no
+       error counter is read or cleared through it. A write clears it, and
+       an access while STATUS bit 0 is set ends with ``apb_slverr``.
+     - None
+     - No fault was found.
+     - ``apb`` and ``credit_resets``
+     - Pass
+   * - C11
+     - The new logic takes ``frame_sent`` through one gate into one new
+       register, so the late frame decision gains one load.
+     - None
+     - No fault was found. The ECO moved no released cell, and its 17 new
+       registers are scan flops linked into the chains.
+     - The ECO's timing and the flat timing of the assembled block
+     - Setup +5.3 ps and the start decision +5.6 ps as at release 1.0, and
+       the new register inputs +77.2 ps setup and +38.8 ps hold (ECO run
+       record, not rerun)

@@ -502,15 +502,17 @@ the reload are not counted, even where the count reached 255 before the
 reload. From the cycle of the reload on, a credit lost at 255 is also counted
 before the link is enabled, although a later load replaces the count.
 
-CREDIT_LOST is updated one ``clk`` cycle after the credit is lost. The access
-handshake hides this delay, so a read includes every credit lost before its
-setup phase.
+A credit sampled high on ``frame_credit`` at edge e meets, in the counter, the
+frame that the link controller samples at edge e+7, and CREDIT_LOST counts it
+at edge e+2 when it is lost. The access handshake hides this delay, so a read
+includes every credit lost before its setup phase.
 
 Every credit is therefore either in the count, spent on a frame or counted as
 lost. Once the link is at rest, the credits returned since the last load equal
 the frames sent since that load, plus the credits counted in CREDIT_LOST since
-then, plus CREDITS, minus the value loaded. This holds exactly, and it is the
-check to use when the order of a credit and a frame in one cycle is not
+then, plus CREDITS, minus the value loaded. This holds exactly while
+CREDIT_LOST has not saturated and has not been cleared since the load, and it
+is the check to use when the order of a credit and a frame in one cycle is not
 known.
 
 APB registers
