@@ -15,6 +15,22 @@ accordion_rsp,setup_slack_ns,0.014654
 accordion_rsp,synth_cells,21828
 accordion_rsp,timed_endpoints,37046
 accordion_rsp,wire_length_um,1.98137e+06
+accordion_rsp_eco1,bench_cycles,8503
+accordion_rsp_eco1,bench_header_latency_cycles,13
+accordion_rsp_eco1,bench_link_gbps,722.1
+accordion_rsp_eco1,cell_area_um2,8092.98
+accordion_rsp_eco1,core_area_um2,345427
+accordion_rsp_eco1,die_area_um2,348023
+accordion_rsp_eco1,excepted_endpoints,729
+accordion_rsp_eco1,exceptions,21
+accordion_rsp_eco1,hold_slack_ns,0.008185
+accordion_rsp_eco1,max_delays_ns,17.127
+accordion_rsp_eco1,period_ns,0.709
+accordion_rsp_eco1,power_mw,357.629
+accordion_rsp_eco1,setup_slack_ns,0.014651
+accordion_rsp_eco1,synth_cells,21880
+accordion_rsp_eco1,timed_endpoints,37114
+accordion_rsp_eco1,wire_length_um,1.98707e+06
 vault_partition,bench_cycles,8390
 vault_partition,bench_header_latency_cycles,13
 vault_partition,bench_link_gbps,722.1
