@@ -733,8 +733,9 @@ resource, or says that the order is free.
        of it and never the APB defaults
    * - Counter or CREDIT_LOST clear when ``apb_rst_n`` asserts during the
        access
-     - The register is either cleared or left as it is. CREDIT_LOST from
-       release 1.1
+     - The register is either cleared or left as it is. A clear that acts
+       does so within 32 ``apb_clk`` cycles of the access's setup phase, and
+       may act after ``apb_ready`` has fallen. CREDIT_LOST from release 1.1
    * - TOKENS write during a reset of ``clk``'s logic
      - See Access rules. The pool is empty after that reset in any case
    * - Credit in the cycle in which a frame takes one
