@@ -132,6 +132,9 @@ marked (s). A dash means that the run did not reach or did not record the figure
    L33 whole sign-off, top, 2026-12-22 06:05, "whole sign-off: 28 pass, levels fails", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, "8,076.3", "21,828 (s)"
    L33 power and IR, top, 2026-12-22 05:53, "power, IR, levels: pass; VDD 1.37%, VSS 1.13%", -, -, -, -, -, -, -
    S4 whole sign-off, partition, 2026-12-22 04:44, "whole sign-off: SIGNOFF PASS", +4.7 (sign-off), 0 (sign-off), +8.6 (sign-off), -, 0, "6,806.3", "28,722 (s)"
+   E1, ECO top, 2026-12-22 22:47, "ECO on L33, final", +5.3, 0, +8.3, -, 0, "8,093.0", "21,880 (s)"
+   E1 sign-off, ECO top, 2026-12-22 23:27, "sign-off with --record, all but DRC: 29 pass, gatesim fails", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, "8,093.0", "21,880 (s)"
+   E1 DRC, ECO top, 2026-12-22 22:45, "sign-off DRC: pass", -, -, -, -, -, -, -
 
 Rows S1 to S4 are the partition at 56 slots, described in ``vault_partition-slots-56.rst``,
 rows L1 to L10 the top with its landing stages, described in ``accordion_rsp-landing-stages.rst``,
@@ -139,7 +142,8 @@ rows L11 to L16 the top on the 56-slot partition, described in ``accordion_rsp-f
 rows L18 to L24 the relays on the top's long drops and the reset removal, described in
 ``accordion_rsp-relays-and-removal.rst``, and rows L25 to L33 the closing of L20's open items,
 described in ``accordion_rsp-closure.rst``. L20 is the layout of commit ``fe752bb``, L33 that of
-commit ``22affc5``. L33's first sign-off row ran on the same layout built in a worktree.
+commit ``22affc5``. E1 is the ECO of change order 1 on L33's final database, described in
+``accordion_rsp-eco1.rst``; its DRC row ran on the same layout before the bench patch changed. L33's first sign-off row ran on the same layout built in a worktree.
 L2 to L10 ran on the 48-slot partition. The partition rows C0 and P0 ran the first flow scripts on
 the partition's RTL of 07:51. The
 sign-off rows ran the project's sign-off command on the final database of the run named. The top was
