@@ -63,8 +63,8 @@ $(TOP_BUILD)/route_check.txt: $(TOP_BUILD)/final.odb checks/route_check.py signo
 
 # Picture of the routed top: the partitions, the top's cells coloured by unit and the M7 wires,
 # small for the README and full size beside it. PICTURE_ROUTE_DEF and PICTURE_ROUTE may name
-# another routed top and its picture.
-PICTURE_ROUTE_DEF ?= $(TOP_BUILD)/final.def
+# another routed top and its picture. The README shows release 1.1, the ECO top.
+PICTURE_ROUTE_DEF ?= $(BUILD)/$(TOP)_eco1/final.def
 PICTURE_ROUTE ?= doc/images/$(TOP)_route.png
 PICTURE_ROUTE_LEVEL = $(notdir $(patsubst %/,%,$(dir $(PICTURE_ROUTE_DEF))))
 
