@@ -229,14 +229,17 @@ picture-route-$(PARTITION): doc/images/$(PARTITION)_route.png
 
 # Continuous integration: the partition through detailed routing and its check, its GDS and
 # views, then the steps that fragments add. The function checks need no layout, so they run
-# beside the flows, and their log follows the flows' at the end.
+# beside the flows, each configuration's at once, and their logs follow the flows' at the end.
 ci-flow: route-check-$(PARTITION) gds-$(PARTITION) views-$(PARTITION)
 
 CI_FUNCTION_LOG = $(BUILD)/ci-function.log
 
 ci:
 	@mkdir -p $(BUILD) && rm -f $(CI_FUNCTION_LOG).status
-	@( status=0; for step in $(CI_FUNCTION_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	@( for step in $(CI_FUNCTION_STEPS); do \
+		( $(MAKE) --no-print-directory $$step > $(BUILD)/$$step.log 2>&1; echo $$? > $(BUILD)/$$step.status ) & \
+	done; wait; status=0; \
+	for step in $(CI_FUNCTION_STEPS); do cat $(BUILD)/$$step.log; [ "$$(cat $(BUILD)/$$step.status)" = 0 ] || status=1; done; \
 		echo $$status > $(CI_FUNCTION_LOG).status ) > $(CI_FUNCTION_LOG) 2>&1 & \
 	status=0; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
