@@ -504,8 +504,14 @@ before the link is enabled, although a later load replaces the count.
 
 A credit sampled high on ``frame_credit`` at edge e meets, in the counter, the
 frame that the link controller samples at edge e+7, and CREDIT_LOST counts it
-at edge e+2 when it is lost. The access handshake hides this delay, so a read
-includes every credit lost before its setup phase.
+at edge e+2 when it is lost, so a read that returns the value held after edge
+k includes every credit sampled up to edge k-2 and lost. Timing on clk (under
+APB registers) gives the edge after which a read returns its value, and the
+edge at which a clear or a load acts.
+
+A load that acts at edge L replaces the count with the value loaded plus the
+credit sampled at edge L-1, which is the credit in the cycle of the load. The
+credits sampled at edge L and later are added to the loaded count.
 
 Every credit is therefore either in the count, spent on a frame or counted as
 lost. Once the link is at rest, the credits returned since the last load equal
@@ -628,6 +634,38 @@ nothing.
 STATUS and the reads of the configuration registers are answered on
 ``apb_clk`` without a handshake.
 
+Timing on clk
+-------------
+
+An access that ``clk`` carries out, and a configuration transfer, reach
+``clk`` through a two-flop synchroniser, so the ``clk`` edge at which one acts
+is free within the windows below. They hold at the periods of Top ports
+(``clk`` 709 ps, ``apb_clk`` 10 ns), with ``rst_n`` high and the APB logic out
+of reset from the access's setup phase until it ends. Number the rising edges
+of ``apb_clk`` from the one that samples the setup phase (edge 1, at which
+``apb_sel`` is high and ``apb_enable`` low).
+
+- A read of TOKENS, CREDITS, a counter or CREDIT_LOST, a clear of a counter or
+  of CREDIT_LOST, and a TOKENS write: let c be the first rising edge of
+  ``clk`` after ``apb_clk`` edge 3. A read returns the value that the register
+  holds after one of the edges c, c+1 and c+2. A clear or a TOKENS write acts
+  at one of the edges c+2, c+3 and c+4. A cleared register holds 0 after that
+  edge, and an event that it would have counted at that edge is not counted.
+  Added tokens are in the pool after that edge.
+- A configuration write that loads the counter (see Credits): let c be the
+  first rising edge of ``clk`` after ``apb_clk`` edge 4. The load acts at one
+  of the edges c+2, c+3 and c+4, provided that no other configuration
+  transfer was under way at the write's setup phase.
+- The reload after ``rst_n`` rises: number the rising edges of ``apb_clk``
+  from the first one after the fourth rising edge of ``clk`` after ``rst_n``
+  rises (edge 1), and let q be edge 3, or the fifth rising edge of
+  ``apb_clk`` after ``apb_rst_n`` rises if that is later. The reload acts at
+  a ``clk`` edge after ``apb_clk`` edge q-1 and before ``apb_clk`` edge q+2.
+
+An access cut off by ``apb_rst_n`` acts within the same window or not at all
+(Concurrent requests). Simulation of the design at zero delay gives the
+middle edge of each three-edge window.
+
 Resets
 ======
 
@@ -717,15 +755,14 @@ resource, or says that the order is free.
        during a reset of ``clk``'s logic
      - See Access rules. CREDIT_LOST from release 1.1
    * - Counter read or clear while an event of that counter occurs
-     - A read includes every event before its setup phase. Events between
-       the setup phase and the end of the access may or may not be in the
-       value read, or in the count left after a clear. Every event after the
-       access ends is counted
+     - A read includes the events counted up to the edge after which it
+       returns its value, and a clear wipes those counted before the edge at
+       which it acts (Timing on clk). Every later event is counted
    * - CREDIT_LOST read or clear while a credit is lost (release 1.1)
-     - As for a counter. A read includes every credit lost before its setup
-       phase. Credits lost between the setup phase and the end of the access
-       may or may not be in the value read, or in the count left after a
-       clear. Every credit lost after the access ends is counted
+     - As for a counter. A read that returns the value held after edge k
+       includes every credit sampled up to edge k-2 and lost. A clear that
+       acts at edge k leaves out every credit sampled up to edge k-2. Every
+       credit sampled from edge k-1 on and lost is counted
    * - Configuration or TOKENS write when ``apb_rst_n`` asserts during the
        access
      - The access is abandoned. ``clk`` gets either the whole written value or
@@ -734,8 +771,9 @@ resource, or says that the order is free.
    * - Counter or CREDIT_LOST clear when ``apb_rst_n`` asserts during the
        access
      - The register is either cleared or left as it is. A clear that acts
-       does so within 32 ``apb_clk`` cycles of the access's setup phase, and
-       may act after ``apb_ready`` has fallen. CREDIT_LOST from release 1.1
+       does so within the window of Timing on clk, counted from the access's
+       setup phase as if it had not been cut off, and may act after
+       ``apb_ready`` has fallen. CREDIT_LOST from release 1.1
    * - TOKENS write during a reset of ``clk``'s logic
      - See Access rules. The pool is empty after that reset in any case
    * - Credit in the cycle in which a frame takes one
