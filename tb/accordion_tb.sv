@@ -46,75 +46,113 @@ module accordion_tb;
   logic [11:0] scan_in;
   wire [11:0] scan_out;
 
+  // Present every input a fixed delay after its clock edge. A netlist's clock tree reaches its flops some delta
+  // cycles after the edge, and an input that changed at the edge itself could be taken one edge early there.
+  localparam realtime CLK_INPUT_DELAY = 0.1;
+  localparam realtime APB_INPUT_DELAY = 4.0;
+
+  logic [7:0] vault_valid_pin = '0;
+  logic [127:0] vault_data_pin [8] = '{default: '0};
+  logic [15:0] vault_check_pin [8] = '{default: '0};
+  logic [8:0] vault_tag_pin [8] = '{default: '0};
+  logic [2:0] vault_beat_pin [8] = '{default: '0};
+  logic [7:0] vault_last_pin = '0;
+  logic frame_credit_pin = 1'b0;
+  logic apb_sel_pin = 1'b0;
+  logic apb_enable_pin = 1'b0;
+  logic apb_write_pin = 1'b0;
+  logic [11:0] apb_addr_pin = '0;
+  logic [31:0] apb_wdata_pin = '0;
+
+  always @(posedge clk) begin
+    #(CLK_INPUT_DELAY);
+    vault_valid_pin = vault_valid;
+    vault_last_pin = vault_last;
+    vault_data_pin = vault_data;
+    vault_check_pin = vault_check;
+    vault_tag_pin = vault_tag;
+    vault_beat_pin = vault_beat;
+    frame_credit_pin = frame_credit;
+  end
+
+  always @(posedge apb_clk) begin
+    #(APB_INPUT_DELAY);
+    apb_sel_pin = apb_sel;
+    apb_enable_pin = apb_enable;
+    apb_write_pin = apb_write;
+    apb_addr_pin = apb_addr;
+    apb_wdata_pin = apb_wdata;
+  end
+
   accordion_rsp dut (
     .clk (clk),
     .rst_n (rst_n),
-    .vault0_valid (vault_valid[0]),
+    .vault0_valid (vault_valid_pin[0]),
     .vault0_ready (vault_ready[0]),
-    .vault0_data (vault_data[0]),
-    .vault0_check (vault_check[0]),
-    .vault0_tag (vault_tag[0]),
-    .vault0_beat (vault_beat[0]),
-    .vault0_last (vault_last[0]),
-    .vault1_valid (vault_valid[1]),
+    .vault0_data (vault_data_pin[0]),
+    .vault0_check (vault_check_pin[0]),
+    .vault0_tag (vault_tag_pin[0]),
+    .vault0_beat (vault_beat_pin[0]),
+    .vault0_last (vault_last_pin[0]),
+    .vault1_valid (vault_valid_pin[1]),
     .vault1_ready (vault_ready[1]),
-    .vault1_data (vault_data[1]),
-    .vault1_check (vault_check[1]),
-    .vault1_tag (vault_tag[1]),
-    .vault1_beat (vault_beat[1]),
-    .vault1_last (vault_last[1]),
-    .vault2_valid (vault_valid[2]),
+    .vault1_data (vault_data_pin[1]),
+    .vault1_check (vault_check_pin[1]),
+    .vault1_tag (vault_tag_pin[1]),
+    .vault1_beat (vault_beat_pin[1]),
+    .vault1_last (vault_last_pin[1]),
+    .vault2_valid (vault_valid_pin[2]),
     .vault2_ready (vault_ready[2]),
-    .vault2_data (vault_data[2]),
-    .vault2_check (vault_check[2]),
-    .vault2_tag (vault_tag[2]),
-    .vault2_beat (vault_beat[2]),
-    .vault2_last (vault_last[2]),
-    .vault3_valid (vault_valid[3]),
+    .vault2_data (vault_data_pin[2]),
+    .vault2_check (vault_check_pin[2]),
+    .vault2_tag (vault_tag_pin[2]),
+    .vault2_beat (vault_beat_pin[2]),
+    .vault2_last (vault_last_pin[2]),
+    .vault3_valid (vault_valid_pin[3]),
     .vault3_ready (vault_ready[3]),
-    .vault3_data (vault_data[3]),
-    .vault3_check (vault_check[3]),
-    .vault3_tag (vault_tag[3]),
-    .vault3_beat (vault_beat[3]),
-    .vault3_last (vault_last[3]),
-    .vault4_valid (vault_valid[4]),
+    .vault3_data (vault_data_pin[3]),
+    .vault3_check (vault_check_pin[3]),
+    .vault3_tag (vault_tag_pin[3]),
+    .vault3_beat (vault_beat_pin[3]),
+    .vault3_last (vault_last_pin[3]),
+    .vault4_valid (vault_valid_pin[4]),
     .vault4_ready (vault_ready[4]),
-    .vault4_data (vault_data[4]),
-    .vault4_check (vault_check[4]),
-    .vault4_tag (vault_tag[4]),
-    .vault4_beat (vault_beat[4]),
-    .vault4_last (vault_last[4]),
-    .vault5_valid (vault_valid[5]),
+    .vault4_data (vault_data_pin[4]),
+    .vault4_check (vault_check_pin[4]),
+    .vault4_tag (vault_tag_pin[4]),
+    .vault4_beat (vault_beat_pin[4]),
+    .vault4_last (vault_last_pin[4]),
+    .vault5_valid (vault_valid_pin[5]),
     .vault5_ready (vault_ready[5]),
-    .vault5_data (vault_data[5]),
-    .vault5_check (vault_check[5]),
-    .vault5_tag (vault_tag[5]),
-    .vault5_beat (vault_beat[5]),
-    .vault5_last (vault_last[5]),
-    .vault6_valid (vault_valid[6]),
+    .vault5_data (vault_data_pin[5]),
+    .vault5_check (vault_check_pin[5]),
+    .vault5_tag (vault_tag_pin[5]),
+    .vault5_beat (vault_beat_pin[5]),
+    .vault5_last (vault_last_pin[5]),
+    .vault6_valid (vault_valid_pin[6]),
     .vault6_ready (vault_ready[6]),
-    .vault6_data (vault_data[6]),
-    .vault6_check (vault_check[6]),
-    .vault6_tag (vault_tag[6]),
-    .vault6_beat (vault_beat[6]),
-    .vault6_last (vault_last[6]),
-    .vault7_valid (vault_valid[7]),
+    .vault6_data (vault_data_pin[6]),
+    .vault6_check (vault_check_pin[6]),
+    .vault6_tag (vault_tag_pin[6]),
+    .vault6_beat (vault_beat_pin[6]),
+    .vault6_last (vault_last_pin[6]),
+    .vault7_valid (vault_valid_pin[7]),
     .vault7_ready (vault_ready[7]),
-    .vault7_data (vault_data[7]),
-    .vault7_check (vault_check[7]),
-    .vault7_tag (vault_tag[7]),
-    .vault7_beat (vault_beat[7]),
-    .vault7_last (vault_last[7]),
+    .vault7_data (vault_data_pin[7]),
+    .vault7_check (vault_check_pin[7]),
+    .vault7_tag (vault_tag_pin[7]),
+    .vault7_beat (vault_beat_pin[7]),
+    .vault7_last (vault_last_pin[7]),
     .frame_data (frame_data),
     .frame_valid (frame_valid),
-    .frame_credit (frame_credit),
+    .frame_credit (frame_credit_pin),
     .apb_clk (apb_clk),
     .apb_rst_n (apb_rst_n),
-    .apb_sel (apb_sel),
-    .apb_enable (apb_enable),
-    .apb_write (apb_write),
-    .apb_addr (apb_addr),
-    .apb_wdata (apb_wdata),
+    .apb_sel (apb_sel_pin),
+    .apb_enable (apb_enable_pin),
+    .apb_write (apb_write_pin),
+    .apb_addr (apb_addr_pin),
+    .apb_wdata (apb_wdata_pin),
     .apb_rdata (apb_rdata),
     .apb_ready (apb_ready),
     .apb_slverr (apb_slverr),
@@ -1217,8 +1255,7 @@ module accordion_tb;
         if (waits != -1) note("the CTRL write ended before apb_rst_n fell");
       end
       begin
-        @(posedge apb_clk);
-        @(posedge apb_clk);
+        repeat (3) @(posedge apb_clk);
         #3.7 apb_rst_n = 1'b0;
       end
     join
