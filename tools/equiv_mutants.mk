@@ -14,11 +14,19 @@ MUTANT_BUDGET_S := 1500
 MUTANT_KEEP_accordion_rsp := u_vault3
 MUTANT_BOX_accordion_rsp = $(BLACKBOXES_accordion_rsp)
 
+# The ECO top of release 1.1 is the top on the sources that make sources-accordion_rsp_eco1 patches
+MUTANT_TOP_accordion_rsp_eco1 := accordion_rsp
+MUTANT_RTL_accordion_rsp_eco1 = $(ECO1_RTL)
+MUTANT_KEEP_accordion_rsp_eco1 := u_vault3
+MUTANT_BOX_accordion_rsp_eco1 = $(BLACKBOXES_accordion_rsp)
+
 # Clocks and resets of each level. Every clock ticks through the reset.
 MUTANT_CLOCKS_vault_partition := clk
 MUTANT_CLOCKS_accordion_rsp := clk apb_clk
+MUTANT_CLOCKS_accordion_rsp_eco1 := clk apb_clk
 MUTANT_RESETS_vault_partition := rst_n
 MUTANT_RESETS_accordion_rsp := rst_n apb_rst_n
+MUTANT_RESETS_accordion_rsp_eco1 := rst_n apb_rst_n
 MUTANT_RESET_CYCLES := 6
 
 # A register that no reset sets may power up in any state that serves, as in the testbench,
@@ -27,6 +35,7 @@ MUTANT_UNSET_REGISTERS := chosen_after_reset
 
 # Mutants that must change a port, so that the check is seen to fail on them
 MUTANT_EXPECT_accordion_rsp-ready := different
+MUTANT_EXPECT_accordion_rsp_eco1-ready := different
 MUTANT_EXPECT_accordion_rsp-22-held := different
 MUTANT_EXPECT_vault_partition-7-fourth := different
 
@@ -46,6 +55,7 @@ MUTANT_SHADOW_vault_partition-7 := tb/formal/response_lemma.sv tb/formal/dequeue
 	tb/formal/window_lemma.sv tb/formal/buffer_shadow.sv
 MUTANT_SHADOW_vault_partition-7-fourth := tb/formal/assembly_shadow.sv
 equiv-mutant-accordion_rsp-22: equiv-lemma-merge_stage
+equiv-mutant-accordion_rsp_eco1-ready equiv-mutant-accordion_rsp_eco1-s2-28: sources-accordion_rsp_eco1
 
 # Wires that each checker cuts to take any value
 SHADOW_CUTS_landing_shadow := lane_grant u_vault3.column_flit u_vault3.column_enable u_vault3.column_row
@@ -84,16 +94,19 @@ export SHADOW_ENGINE_queue_lemma SHADOW_DEPTH_queue_lemma SHADOW_ENGINE_assembly
 	SHADOW_ENGINE_buffer_shadow SHADOW_DEPTH_buffer_shadow
 
 mutant_level = $(firstword $(subst -, ,$(1)))
+mutant_top = $(or $(MUTANT_TOP_$(call mutant_level,$(1))),$(call mutant_level,$(1)))
+mutant_rtl = $(if $(filter undefined,$(origin MUTANT_RTL_$(call mutant_level,$(1)))),$(RTL_FILES),$(MUTANT_RTL_$(call mutant_level,$(1))))
 mutant_libs = $(CELL_LIBS_SLOW) $(MACRO_LIBS_$(PARTITION))
 
 equiv-mutant-%: FORCE
 	@test -s $(MUTANT_CASES)/$*.patch || { echo "[$*] no patch $(MUTANT_CASES)/$*.patch"; exit 1; }
 	@test -n "$(MUTANT_CLOCKS_$(call mutant_level,$*))" || { echo "[$*] no level $(call mutant_level,$*)"; exit 1; }
+	@test -n "$(call mutant_rtl,$*)" || { echo "[$*] no RTL of $(call mutant_level,$*), see make sources-$(call mutant_level,$*)"; exit 1; }
 	@mkdir -p $(MUTANT_DIR)/$*
 	@echo "[$*] mutant equivalence started"
 	@start=$$(date +%s); \
-	if MUTANT_NAME=$* MUTANT_LEVEL=$(call mutant_level,$*) MUTANT_PATCH=$(MUTANT_CASES)/$*.patch \
-		MUTANT_DIR=$(MUTANT_DIR)/$* MUTANT_RTL="$(RTL_FILES)" MUTANT_LIBS="$(mutant_libs)" \
+	if MUTANT_NAME=$* MUTANT_LEVEL=$(call mutant_top,$*) MUTANT_PATCH=$(MUTANT_CASES)/$*.patch \
+		MUTANT_DIR=$(MUTANT_DIR)/$* MUTANT_RTL="$(call mutant_rtl,$*)" MUTANT_LIBS="$(mutant_libs)" \
 		MUTANT_BOX="$(MUTANT_BOX_$(call mutant_level,$*))" MUTANT_KEEP="$(MUTANT_KEEP_$(call mutant_level,$*))" \
 		MUTANT_CLOCKS="$(MUTANT_CLOCKS_$(call mutant_level,$*))" MUTANT_RESETS="$(MUTANT_RESETS_$(call mutant_level,$*))" \
 		MUTANT_RESET_CYCLES=$(MUTANT_RESET_CYCLES) MUTANT_UNSET_REGISTERS=$(MUTANT_UNSET_REGISTERS) \
