@@ -1339,6 +1339,7 @@ module accordion_tb;
     send_credits(3);
     wait_cycles(300);
     expect_read(ADDR_CREDITS, 32'h2e, 32'hff, "CREDITS after three more credits");
+    credits_below_limit();
 
     // Read back, and the credit count follows CREDIT_INIT until the link is enabled
     expect_write(ADDR_WEIGHTS, 32'h9abcdef1, "WEIGHTS");
@@ -1575,6 +1576,9 @@ module accordion_tb;
       wait_drained(2000, "short packets");
     end
 
+    // Packets of every length from each vault alone
+    backlogs_of_one_length();
+
     // Short runs between long packets of other vaults
     generator(0, 1, 1, 1, 1, 0, 200);
     generator(1, 1, 1, 8, 8, 0, 20);
@@ -1781,9 +1785,44 @@ module accordion_tb;
     if (models[5].protocol_count - earlier_protocol[5] != 14) fail($sformatf(
         "rule e script made %0d protocol errors, not 3", models[5].protocol_count - earlier_protocol[5] - 11));
     check_counters("after every slot was open");
+
+    // Every single error, and the error flags held in every slot
+    every_single_error();
+    flags_in_every_slot();
+    check_counters("after every single error and the flags of every slot");
     clear_counters();
     check_counters("after clearing");
     final_checks();
+  endtask
+
+  // A single error at every position of both halves, on every vault
+  task automatic every_single_error();
+    int tag;
+    for (int v = 0; v < 8; v++) begin
+      tag = SCRIPT_TAG_BASE;
+      for (int half = 0; half < 2; half++) begin
+        for (int p = 0; p < 72; p++) begin
+          push_flipped(v, tag, 0, 1, half, p, -1, -1);
+          tag++;
+        end
+      end
+    end
+    wait_drained(4000, "a single error at every position");
+  endtask
+
+  // Open a 2-beat response in every slot with an error in its first beat, then send the second beats, which
+  // must find the first beat's flag in the slot: a double error in one round and a single error in the other
+  task automatic flags_in_every_slot();
+    for (int round = 0; round < 2; round++) begin
+      for (int v = 0; v < 8; v++) begin
+        for (int n = 0; n < SLOTS; n++) begin
+          if (round == 0) push_flipped(v, SCRIPT_TAG_BASE + n, 0, 0, n % 2, n % 72, (n + 30) % 72, -1);
+          else push_flipped(v, SCRIPT_TAG_BASE + n, 0, 0, n % 2, n % 72, -1, -1);
+        end
+        for (int n = 0; n < SLOTS; n++) push_beat(v, SCRIPT_TAG_BASE + n, 1, 1);
+      end
+      wait_drained(4000, $sformatf("flags in every slot, round %0d", round));
+    end
   endtask
 
   // Open every slot of one vault and send one more beat 0, which makes rule e close the first response opened
@@ -1841,6 +1880,135 @@ module accordion_tb;
     note($sformatf("rule e closed a response at beat 0 number %0d on every vault, so each holds %0d slots", SLOTS + 1,
                    SLOTS));
     for (int v = 0; v < 8; v++) push_slot_closers(v);
+  endtask
+
+  // Open one response at the pointer, then take the pointer once round the table with 1-beat responses, each
+  // read out before the next arrives, so that every allocation finds the slot behind the pointer free. Fill the
+  // other slots: the next beat 0 must make rule e close the response at the pointer, and the second response
+  // opened must still take its next beat. The order of packets between tags is not checked, so this beat shows
+  // which response was closed. The second round starts half way round the table.
+  task automatic walk_pointer();
+    int earlier_protocol [8];
+    int walks;
+    int closures;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        for (int v = 0; v < 8; v++) begin
+          for (int n = 0; n < SLOTS / 2; n++) push_response(v, SCRIPT_TAG_BASE + n, 1);
+        end
+        wait_drained(2000, "pointer shift");
+      end
+      for (int v = 0; v < 8; v++) begin
+        earlier_protocol[v] = models[v].protocol_count;
+        pace[v] = 24;
+        push_beat(v, SCRIPT_TAG_BASE, 0, 0);
+        for (int n = 1; n < SLOTS; n++) push_response(v, SCRIPT_TAG_BASE + n, 1);
+      end
+      wait_scripts(30 * SLOTS, "paced 1-beat responses");
+      wait_cycles(40);
+      note($sformatf("allocation pointers taken once round every slot table, round %0d", round));
+
+      // Fill, then one beat 0 for rule e and the next beat of the second response opened. In the first round
+      // SLOTS + 1 more beat 0s follow, so that rule e closes a response at every position of the pointer.
+      walks = (round == 0) ? SLOTS + 1 : 0;
+      closures = (round == 0) ? SLOTS + 1 : 1;
+      for (int v = 0; v < 8; v++) begin
+        pace[v] = 0;
+        for (int n = SLOTS; n < 2 * SLOTS; n++) push_beat(v, SCRIPT_TAG_BASE + n, 0, 0);
+        push_beat(v, SCRIPT_TAG_BASE + SLOTS, 1, 1);
+        for (int n = 0; n < walks; n++) push_beat(v, SCRIPT_TAG_BASE + 2 * SLOTS + n, 0, 0);
+        if (walks == 0) begin
+          for (int n = SLOTS + 1; n < 2 * SLOTS; n++) push_beat(v, SCRIPT_TAG_BASE + n, 1, 1);
+        end
+        for (int n = 1; n < walks; n++) push_beat(v, SCRIPT_TAG_BASE + 2 * SLOTS + n, 1, 1);
+      end
+      wait_drained(8000, $sformatf("rule e after the pointer went round, round %0d", round));
+      for (int v = 0; v < 8; v++) begin
+        if (models[v].protocol_count - earlier_protocol[v] != closures) fail($sformatf(
+            "rule e after the pointer went round made %0d protocol errors on vault %0d, not %0d",
+            models[v].protocol_count - earlier_protocol[v], v, closures));
+      end
+      note($sformatf("round %0d: rule e closed the first response opened on every vault%s", round,
+                     (walks > 0) ? ", then one at every pointer position" : ""));
+    end
+  endtask
+
+  // Fill every slot, read out every other response and open new ones in the gaps, so that each allocation has
+  // free slots two apart ahead of the pointer. The pointer then comes back to the first response opened, which
+  // rule e must close. Each round starts one slot on, so the gaps take the other parity. The first two rounds
+  // send the new beat 0s back to back and the last two one every five cycles, so that allocations follow each
+  // other both at once and after idle cycles.
+  task automatic alternate_slots();
+    int earlier_protocol [8];
+    int waited;
+    for (int round = 0; round < 4; round++) begin
+      for (int v = 0; v < 8; v++) begin
+        earlier_protocol[v] = models[v].protocol_count;
+        pace[v] = 0;
+        for (int n = 0; n < SLOTS; n++) push_beat(v, SCRIPT_TAG_BASE + n, 0, 0);
+        for (int n = 1; n < SLOTS; n += 2) push_beat(v, SCRIPT_TAG_BASE + n, 1, 1);
+      end
+      wait_scripts(2000, "every other response");
+      waited = 0;
+      while (pending_responses() > 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (pending_responses() > 0) fail($sformatf("%0d responses did not leave within 2000 cycles",
+                                                  pending_responses()));
+
+      // Gaps, then a beat 0 that finds every slot open, then the last beats of all
+      for (int v = 0; v < 8; v++) begin
+        if (round >= 2) pace[v] = 4;
+        for (int n = SLOTS; n < SLOTS + SLOTS / 2 + 1; n++) push_beat(v, SCRIPT_TAG_BASE + n, 0, 0);
+        for (int n = 2; n < SLOTS; n += 2) push_beat(v, SCRIPT_TAG_BASE + n, 1, 1);
+        for (int n = SLOTS; n < SLOTS + SLOTS / 2 + 1; n++) push_beat(v, SCRIPT_TAG_BASE + n, 1, 1);
+      end
+      wait_drained(4000, $sformatf("every other slot, round %0d", round));
+      for (int v = 0; v < 8; v++) begin
+        if (models[v].protocol_count - earlier_protocol[v] != 1) fail($sformatf(
+            "rule e after every other slot made %0d protocol errors on vault %0d, not 1",
+            models[v].protocol_count - earlier_protocol[v], v));
+      end
+      note($sformatf("every other slot, round %0d: rule e closed the first response opened on every vault", round));
+    end
+    for (int v = 0; v < 8; v++) pace[v] = 0;
+  endtask
+
+  // Load each credit count that differs from 255 in one bit and add one credit on the disabled link, which must
+  // count it
+  task automatic credits_below_limit();
+    logic [7:0] count;
+    for (int k = 0; k < 8; k++) begin
+      count = 8'hff ^ 8'(1 << k);
+      expect_write(ADDR_CREDIT_INIT, 32'(count), "CREDIT_INIT");
+      send_credits(1);
+      wait_cycles(20);
+      expect_read(ADDR_CREDITS, 32'(count + 8'd1), 32'hff, $sformatf("CREDITS after one credit on a count of %h",
+                                                                   count));
+    end
+    note("credits counted at every count that differs from 255 in one bit");
+  endtask
+
+  // A backlog of responses of one length on one vault alone, behind a disabled link, for every vault and every
+  // length from 2 to 8
+  task automatic backlogs_of_one_length();
+    watchdog_cycles += 30000;
+    for (int v = 0; v < 8; v++) begin
+      for (int length = 2; length <= 8; length++) begin
+        expect_write(ADDR_CTRL, 32'h0, "CTRL");
+        for (int n = 0; n < 24; n++) push_response(v, SCRIPT_TAG_BASE + n, length);
+        wait_scripts(2000, "backlog of one length");
+        wait_cycles(60);
+        mark_backlog();
+        note($sformatf("%0d packets of %0d beats wait on vault %0d", backlog_left, length, v));
+        fill_check = 1;
+        expect_write(ADDR_CTRL, 32'h1, "CTRL");
+        wait_backlog(2000, $sformatf("%0d-beat packets of vault %0d", length, v));
+        fill_check = 0;
+        wait_drained(2000, $sformatf("%0d-beat packets of vault %0d", length, v));
+      end
+    end
   endtask
 
   // Slot allocation, wrap and reuse at every position, rule e and the full slot table on every vault
@@ -1931,6 +2099,10 @@ module accordion_tb;
           "rule e on vault %0d made %0d protocol errors after the full tables, not 3", v,
           models[v].protocol_count - earlier_protocol[v]));
     end
+
+    // Allocation order and rule e at every pointer position
+    walk_pointer();
+    alternate_slots();
     final_checks();
   endtask
 
