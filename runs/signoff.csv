@@ -1,5 +1,5 @@
 name,figure,value
-accordion_rsp,bench_cycles,8390
+accordion_rsp,bench_cycles,8869
 accordion_rsp,bench_header_latency_cycles,13
 accordion_rsp,bench_link_gbps,722.1
 accordion_rsp,cell_area_um2,8076.27
@@ -15,7 +15,7 @@ accordion_rsp,setup_slack_ns,0.014654
 accordion_rsp,synth_cells,21828
 accordion_rsp,timed_endpoints,37046
 accordion_rsp,wire_length_um,1.98137e+06
-accordion_rsp_eco1,bench_cycles,8503
+accordion_rsp_eco1,bench_cycles,9067
 accordion_rsp_eco1,bench_header_latency_cycles,13
 accordion_rsp_eco1,bench_link_gbps,722.1
 accordion_rsp_eco1,cell_area_um2,8092.98
@@ -31,7 +31,7 @@ accordion_rsp_eco1,setup_slack_ns,0.014651
 accordion_rsp_eco1,synth_cells,21880
 accordion_rsp_eco1,timed_endpoints,37114
 accordion_rsp_eco1,wire_length_um,1.98707e+06
-vault_partition,bench_cycles,8390
+vault_partition,bench_cycles,8869
 vault_partition,bench_header_latency_cycles,13
 vault_partition,bench_link_gbps,722.1
 vault_partition,cell_area_um2,6806.25
