@@ -209,6 +209,11 @@ The first mutant runs, at 48 slots, left the survivors of the table below.
 Mutants set aside by the sign-off's rule (they change only idle RAM pins, unused reads, word order
 or scan mode) were 2 in the partition, and 26, 99 and 106 in the top.
 
+After release 1.1 the mutant check was drawn with seeds 2 to 4 at every configuration, before
+and after the testbench was strengthened, and the DRC deck ran on two more draws of windows of
+each released layout. ``review-1.1.rst`` gives the counts, the fate of every survivor and the
+windows covered.
+
 Not run
 -------
 
