@@ -426,9 +426,9 @@ top and the gate-level runs were not run for these findings.
        model can then take that one delay. The sum at rest is exact without
        it.
      - ``credit_lost``, for reads in traffic
-     - Open. The sum at rest catches the mutant that counts a credit spent
-       on a frame as lost (``credit_lost`` and ``credit_resets`` 6 errors
-       each)
+     - Closed after release 1.1. The Credits section states the seven
+       edges and the count at e+2, Timing on clk states the edges of each
+       access, and the testbench checks them (commit ``66d1566``)
    * - C7
      - A credit with and without a frame at 255 and at 254, and a credit in
        the cycle of a load of 255 and of 254, were worked through the counter
