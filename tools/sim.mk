@@ -118,5 +118,21 @@ reset-state-rtl:
 	$(call sim_reset_rtl,main_first)
 	$(call sim_reset_rtl,apb_first)
 
+# Split capture of clk's reset state on the RTL (release 1.2). The control runs the same testbench on
+# RTL that samples the reset state unsynchronised, and passes only when the testbench fails there.
+reset-split:
+	$(call sim_check,reset_split,$(RTL_FILES) $(SIM_RTL_MODELS) $(SIM_TB_DIR)/reset_split_tb.sv \
+		--top reset_split_tb --seed $(SIM_SEED),BENCH PASS)
+
+reset-split-control:
+	@mkdir -p $(SIM_DIR)/logs
+	@echo "[sim] reset_split_control started"
+	@timeout $(SIM_TIMEOUT_S) $(SIM_RUN) $(RTL_FILES) $(SIM_RTL_MODELS) $(SIM_TB_DIR)/reset_split_tb.sv \
+		--top reset_split_tb --seed $(SIM_SEED) > $(SIM_DIR)/logs/reset_split_control.log 2>&1; \
+	status=$$?; grep -E "^(BENCH|case)" $(SIM_DIR)/logs/reset_split_control.log; \
+	if [ $$status -eq 1 ] && [ "$$(grep '^BENCH' $(SIM_DIR)/logs/reset_split_control.log | tail -1)" = "BENCH FAIL" ]; then \
+		echo "[sim] reset_split_control passed: the testbench fails on this RTL (exit $$status)"; \
+	else echo "[sim] reset_split_control failed: exit $$status, the testbench did not fail, log $(SIM_DIR)/logs/reset_split_control.log"; exit 1; fi
+
 sim-checks: scan-shift-$(PARTITION) scan-shift-$(TOP) reset-state-$(TOP) reset-state-rtl
-.PHONY: reset-state-$(TOP) reset-state-rtl sim-checks
+.PHONY: reset-state-$(TOP) reset-state-rtl sim-checks reset-split reset-split-control
