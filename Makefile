@@ -268,3 +268,4 @@ include signoff/signoff.mk
 include tools/sim.mk
 include checks/checks.mk
 include flow/$(TOP)/eco1.mk
+include flow/$(TOP)/eco2.mk

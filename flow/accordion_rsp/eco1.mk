@@ -6,7 +6,7 @@
 ECO1 := $(TOP)_eco1
 ECO1_BUILD := $(BUILD)/$(ECO1)
 ECO1_SRC := $(ECO1_BUILD)/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := eco/credit_lost_bench.patch eco/credit_lost_rtl.patch
 ECO1_BASE_FILES := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.v))
 
 # Copy the sources and apply the patches
