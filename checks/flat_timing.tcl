@@ -711,28 +711,27 @@ if {[info exists ::flat_load_only] && $::flat_load_only} {
   return
 }
 
-# Report the worst paths
-set report_file [file rootname $summary_file]_paths.txt
-set side [expr {$corner eq "slow" ? "max" : "min"}]
-set check [expr {$corner eq "slow" ? "setup" : "hold"}]
-report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_file
-
-# Check the worst slack of the corner's side
-set worst [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
-if {[llength $worst] == 0} {
-  unmeasured ${check}_slack "no timed paths"
+# Check the worst setup and the worst hold slack, both at this session's corner
+foreach {side check} {max setup min hold} {
+  report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > [file rootname $summary_file]_${check}_paths.txt
+  set worst [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $worst] == 0} {
+    unmeasured ${check}_slack "no timed paths"
+  }
+  set worst_path [lindex $worst 0]
+  set slack [get_property $worst_path slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    unmeasured ${check}_slack "slack '$slack' is not a number"
+  }
+  set endpoint [get_full_name [get_property $worst_path endpoint]]
+  set startpoint [get_full_name [get_property $worst_path startpoint]]
+  set failing [sta::endpoint_violation_count $side]
+  set total [sta::total_negative_slack -$side]
+  set text [format "worst %.1f ps (limit %.1f ps), total %.1f ps over %d ends, %s to %s" $slack $slack_limit $total $failing $startpoint $endpoint]
+  result [expr {$slack >= $slack_limit ? "PASS" : "FAIL"}] ${check}_slack $text
+  dict set worst_slacks $side $slack
 }
-set worst_path [lindex $worst 0]
-set slack [get_property $worst_path slack]
-if {![string is double -strict $slack] || abs($slack) > 1e6} {
-  unmeasured ${check}_slack "slack '$slack' is not a number"
-}
-set endpoint [get_full_name [get_property $worst_path endpoint]]
-set startpoint [get_full_name [get_property $worst_path startpoint]]
-set failing [sta::endpoint_violation_count $side]
-set total [sta::total_negative_slack -$side]
-set text [format "worst %.1f ps (limit %.1f ps), total %.1f ps over %d ends, %s to %s" $slack $slack_limit $total $failing $startpoint $endpoint]
-result [expr {$slack >= $slack_limit ? "PASS" : "FAIL"}] ${check}_slack $text
 
 # Report the worst port path of each interface, for setup and hold at either corner, to compare
 # with the sign-off's corner of the same name
@@ -768,7 +767,10 @@ foreach {port_side port_check} {max setup min hold} {
 
 # Sort the ends that miss by where their paths run: through a port, on a hop between levels,
 # inside a partition or inside the top
-if {$slack < $slack_limit} {
+foreach {side check} {max setup min hold} {
+  if {[dict get $worst_slacks $side] >= $slack_limit} {
+    continue
+  }
   set misses {}
   foreach path [find_timing_paths -path_delay $side -slack_max [expr {$slack_limit - 1e-3}] \
       -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
@@ -795,7 +797,7 @@ if {$slack < $slack_limit} {
     set slacks [lmap each $paths { get_property $each slack }]
     set path [lindex $paths [lsearch -exact -real $slacks [tcl::mathfunc::min {*}$slacks]]]
     set total [tcl::mathop::+ {*}$slacks]
-    result INFO misses_$kind [format "%d ends, worst %.1f ps, total %.1f ps, %s to %s" [llength $paths] \
+    result INFO ${check}_misses_$kind [format "%d ends, worst %.1f ps, total %.1f ps, %s to %s" [llength $paths] \
       [get_property $path slack] $total [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]]]
   }
