@@ -476,3 +476,48 @@ top and the gate-level runs were not run for these findings.
      - Setup +5.3 ps and the start decision +5.6 ps as at release 1.0, and
        the new register inputs +77.2 ps setup and +38.8 ps hold (ECO run
        record, not rerun)
+
+Release 1.2
+===========
+
+Release 1.2 synchronises ``clk``'s reset state on ``apb_clk`` before the APB
+logic uses it, and times flat hold at the slow corner too. The findings were
+worked through the RTL of release 1.1 cycle by cycle, with one register of the
+APB logic made to keep the value that it would have had without the reset
+state at the edge where that state arrives. That modelled split is what a
+slower data path or a metastable flop does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - D1
+     - The caught reset state changes at a time set by ``clk`` and is data
+       in 16 APB registers. A CREDITS read waiting when ``rst_n`` falls ends
+       with ``apb_slverr`` but leaves ``access_request`` high, so the
+       receiver on ``clk`` never arms again and the next CREDITS and STATUS
+       reads hang. A CTRL write about to be sent leaves ``config_request``
+       high with the link idle, so the reload is never taken and every
+       ``vault<i>_ready`` stays low.
+     - High
+     - A ``sync_cell`` after the catch flops, so that the APB logic reads the
+       reset state two ``apb_clk`` edges later and all its registers take it
+       at one edge. The crossing waiver is narrowed to the catch flops' reset
+       pins. No other signal of one clock that asserts without a clock is
+       used as data in the other clock's logic.
+     - ``reset_split_tb``, cases 1 and 2, and its control on release 1.1's
+       RTL
+     - Pass on release 1.2. Both cases fail on release 1.1
+   * - D2
+     - Flat hold was timed only at the fast corner, although the targets ask
+       for hold met at SS and FF.
+     - Medium
+     - Every flat session checks setup and hold at its own corner.
+     - Flat timing script
+     - Pass. Flat hold +22.8 ps at SS and +8.3 ps at FF on release 1.2

@@ -340,12 +340,15 @@ An access takes at least one wait state and ends within 32 ``apb_clk`` cycles
 of its setup phase while ``clk`` runs. A read that ends with ``apb_slverr``
 returns 0. The APB master must honour these rules:
 
-* While ``clk``'s logic is in reset, and for two or three ``apb_clk`` edges
-  after it leaves reset (STATUS bit 0), a TOKENS access, a read of TOKENS,
-  CREDITS, a counter or CREDIT_LOST (release 1.1), or a clear of a counter or
-  CREDIT_LOST ends at once with ``apb_slverr``
-  and has no effect. One that is waiting when the reset comes ends the same
-  way, so no access hangs across a reset of ``clk``'s logic.
+* While STATUS bit 0 is set, from the second ``clk`` edge after ``rst_n``
+  falls until the fourth or fifth ``apb_clk`` edge after ``clk``'s logic
+  leaves reset, a TOKENS access, a read of TOKENS, CREDITS, a counter or
+  CREDIT_LOST (release 1.1), or a clear of a counter or CREDIT_LOST ends with
+  ``apb_slverr`` at its fourth ``apb_clk`` edge and has no effect. One that is
+  waiting when ``rst_n`` falls ends the same way within six ``apb_clk`` edges,
+  so no access hangs across a reset of ``clk``'s logic while ``clk`` runs.
+* ``apb_clk`` can stop between accesses once STATUS bit 1 is set. It must run
+  for the reload after a reset of ``clk``'s logic.
 * CTRL, WEIGHTS and CREDIT_INIT are sent to ``clk`` together by every write
   to any of them, so write CTRL last after a reset of ``apb_clk``'s logic.
 * Write CREDIT_INIT with the link controller's number of frame buffers before

@@ -105,13 +105,16 @@ for each vault.
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``. It can stop between
+       accesses once STATUS bit 1 is set, and must run for the reload after a
+       reset of ``clk``'s logic
    * - ``apb_rst_n``
      - in
      - 1
      -
-     - APB reset, active low. Asserts asynchronously, released internally
-       on ``apb_clk``
+     - APB reset, active low. Forces ``apb_ready`` low at once. The rest of
+       the APB logic follows two ``apb_clk`` edges later and is released on
+       ``apb_clk``
    * - ``apb_sel``, ``apb_enable``, ``apb_write``
      - in
      - 1 each
@@ -177,9 +180,10 @@ A beat transfers at an edge at which ``vault<i>_valid`` and
 the beat fields while ``ready`` is low. The vault can keep ``valid`` high, or
 change the beat it offers, and nothing transfers.
 
-``ready`` is high in steady flow, so the port takes one beat a cycle. It can
-fall for a few cycles while the drain reads the banks that an incoming beat
-needs, and it stays low while every slot is in use and the next beat starts a
+The port takes up to one beat a cycle. ``ready`` falls while the drain reads
+the banks that an incoming beat needs, so one vault alone is taken at about
+0.67 beats a cycle with 1-beat responses and 0.93 with 8-beat responses. It
+stays low while every slot is in use and the next beat starts a
 response. Every beat that transfers is kept, and beats of one port are
 processed in the order they transfer.
 
@@ -404,7 +408,7 @@ These rules hold for every frame.
 #. At most one frame is launched a cycle. A frame is a cycle with any bit of
    ``frame_valid`` set.
 #. ``frame_valid`` is always 0000, 0001, 0011, 0111 or 1111. Lanes that are
-   not valid carry zeros.
+   not valid carry zeros. In a cycle without a frame, ``frame_data`` is free.
 #. Packets are contiguous in the sequence of valid lanes, in link order. A
    packet's FLITs come in order and no packet interleaves another. A packet
    that is started continues in lane 0 of the next frame.
@@ -509,6 +513,10 @@ k includes every credit sampled up to edge k-2 and lost. Timing on clk (under
 APB registers) gives the edge after which a read returns its value, and the
 edge at which a clear or a load acts.
 
+A frame takes only a credit already in the count, so from a count of 0 a
+credit sampled at edge e lets out the frame sampled at edge e+8 at the
+earliest.
+
 A load that acts at edge L replaces the count with the value loaded plus the
 credit sampled at edge L-1, which is the credit in the cycle of the load. The
 credits sampled at edge L and later are added to the loaded count.
@@ -607,10 +615,15 @@ data to a counter or to CREDIT_LOST clears it. Writes to STATUS and CREDITS
 are ignored and end without error. Any other address ends with ``apb_slverr``
 and read data 0, and has no effect.
 
-STATUS bit 0 is set as soon as ``rst_n`` falls and clears two or three
-``apb_clk`` edges after ``clk``'s logic leaves reset. STATUS bit 1 shows a flag
-on ``clk`` through a two-flop synchroniser. The flag clears with a reset of
-``clk``'s logic and sets when the reload has been loaded.
+STATUS bit 0 sets at the second ``clk`` edge after ``rst_n`` falls, so only
+while ``clk`` runs. It reaches the APB logic through a two-flop synchroniser,
+so an access sees it set from the second or third ``apb_clk`` edge after that
+``clk`` edge, and clear from the fourth or fifth ``apb_clk`` edge after
+``clk``'s logic leaves reset (the fourth ``clk`` edge after ``rst_n`` rises).
+While ``clk`` is stopped, an access that needs ``clk`` waits until it runs.
+STATUS bit 1 shows a flag on ``clk`` through a two-flop synchroniser. The flag
+clears with a reset of ``clk``'s logic and sets when the reload has been
+loaded.
 
 Access rules
 ------------
@@ -626,10 +639,11 @@ A TOKENS write, a read of TOKENS, CREDITS, a counter or CREDIT_LOST, and a
 clear of a counter or CREDIT_LOST are carried out on ``clk`` through a
 handshake of the same kind, and end when ``clk`` has acknowledged them
 (CREDIT_LOST from release 1.1). A read returns the value sampled on ``clk``
-when the request arrives there. While STATUS bit 0 is set, such an access ends
-at once with ``apb_slverr`` and has no effect, and one that is waiting when the
-bit sets ends the same way. A TOKENS write that ends with ``apb_slverr`` adds
-nothing.
+when the request arrives there. An access whose third ``apb_clk`` edge finds
+STATUS bit 0 set ends with ``apb_slverr`` at its fourth ``apb_clk`` edge and
+has no effect. One that is waiting when ``rst_n`` falls ends with
+``apb_slverr`` within six ``apb_clk`` edges after the fall, while ``clk``
+runs. A TOKENS write that ends with ``apb_slverr`` adds nothing.
 
 STATUS and the reads of the configuration registers are answered on
 ``apb_clk`` without a handshake.
@@ -658,8 +672,10 @@ of ``apb_clk`` from the one that samples the setup phase (edge 1, at which
   transfer was under way at the write's setup phase.
 - The reload after ``rst_n`` rises: number the rising edges of ``apb_clk``
   from the first one after the fourth rising edge of ``clk`` after ``rst_n``
-  rises (edge 1), and let q be edge 3, or the fifth rising edge of
-  ``apb_clk`` after ``apb_rst_n`` rises if that is later. The reload acts at
+  rises (edge 1), and let q be edge 5. Where the reload is sent after
+  ``apb_rst_n`` is released (Concurrent requests), q is instead the fifth
+  rising edge of ``apb_clk`` after ``apb_rst_n`` rises, if that is later.
+  The reload acts at
   a ``clk`` edge after ``apb_clk`` edge q-1 and before ``apb_clk`` edge q+2.
 
 An access cut off by ``apb_rst_n`` acts within the same window or not at all
@@ -740,8 +756,8 @@ resource, or says that the order is free.
    * - CREDIT_INIT write during traffic
      - No effect on the count once the link has been enabled since the last
        reset of ``clk``'s logic. Otherwise it loads the counter, as in Credits
-   * - Configuration write while ``clk``'s logic is in reset, or waiting when
-       that reset asserts
+   * - Configuration write at whose third ``apb_clk`` edge STATUS bit 0 is
+       set, or waiting when that reset asserts
      - Updates the APB register and ends without error. The value reaches
        ``clk`` with the reload
    * - Configuration write while the reload is being sent
@@ -749,8 +765,11 @@ resource, or says that the order is free.
        APB registers' final values
    * - ``apb_rst_n`` asserts while the reload is being sent, or ``clk``'s
        logic asks for it
-     - The reload is sent after ``apb_rst_n`` is released, with the APB
-       registers' values at that time
+     - The APB logic still works at the first two ``apb_clk`` edges after
+       ``apb_rst_n`` falls. A reload that it sends at either carries the
+       values from before the APB reset, and ``clk`` keeps them, as for
+       ``apb_rst_n`` alone. Otherwise the reload is sent after ``apb_rst_n``
+       is released, with the APB registers' values at that time
    * - Counter or CREDIT_LOST read or clear, TOKENS or CREDITS access,
        during a reset of ``clk``'s logic
      - See Access rules. CREDIT_LOST from release 1.1
@@ -889,11 +908,12 @@ A beat presented at edge e is in the partition's input FIFO at edge e+1.
 and that register drives the pin, so up to three beats still arrive after the
 partition lowers ``vault_ready``. The FIFO has four entries for this reason.
 
-``pkt_start`` and the lengths are registered. The top can give an announced
-packet lanes from the cycle after it captures the announcement, and it never
+``pkt_start`` and the lengths are registered. If the top samples an
+announcement on ``pkt_start`` at edge a, the partition can sample lanes for it
+on ``pkt_lanes`` from edge a+2. The top never
 gives a partition more lanes than the FLITs it has announced and not yet
 sent. A lane mask presented on ``pkt_lanes`` at edge t is answered on
-``pkt_flit`` and ``pkt_valid`` at edge t+1. The partition fills the lanes set
+``pkt_flit`` and ``pkt_valid`` at edge t+2. The partition fills the lanes set
 in the mask in ascending lane order with its next FLITs in link order, and
 those FLITs are always ready.
 

@@ -319,10 +319,11 @@ way. The only asynchronous paths are these synchronisers and the gates beside
 the pins that force ``vault<i>_ready`` and ``apb_ready`` low while their own
 domain's reset is asserted. Each of these paths has a bounded delay.
 
-``clk``'s reset state reaches ``apb_clk`` through a synchroniser that asserts
-without a clock and releases on ``apb_clk``. While it is set, an access that
-needs ``clk`` ends at once with an error, so no APB access can hang across a
-reset of ``clk``'s logic. What a reset of each domain does is specified in the
+``clk``'s reset state is caught on ``apb_clk`` by a ``reset_sync`` that
+clears without a clock, so that a reset shorter than an ``apb_clk`` cycle is
+still seen, and then passes a ``sync_cell`` before the APB logic uses it. While
+it is set, an access that needs ``clk`` ends with an error, so no APB access can
+hang across a reset of ``clk``'s logic while ``clk`` runs. What a reset of each domain does is specified in the
 interface specification, section Resets.
 
 Synchronisers
@@ -348,7 +349,7 @@ directions.
      - ``reset_sync``
    * - ``clk``'s reset state
      - ``clk`` to ``apb_clk``
-     - ``reset_sync``
+     - ``reset_sync`` to catch it, then ``sync_cell``
    * - Configuration request, access request
      - ``apb_clk`` to ``clk``
      - ``sync_cell`` each
