@@ -164,7 +164,7 @@ set top_groups {
   "frame port registers" {^u_tail_sealer\.lane\[\d+\]\.flit\[|^u_tail_sealer\.frame_valid\[|^u_credit_counter\.credit_pulse}
   "landing stages" {^u_landing_column\d+\.}
   "scheduler, packer and sealer" {^u_frame_scheduler\.|^u_frame_packer\.|^u_tail_sealer\.|^u_credit_counter\.}
-  "APB registers" {^u_apb_registers\.|^u_apb_reset|^u_main_state_sync\.}
+  "APB registers" {^u_apb_registers\.|^u_apb_reset|^u_main_state_sync\.|^u_main_state_data_sync\.}
   "resets, crossings and counters" {^u_core_reset\.|^u_main_reset_sync\.|^vault\[\d+\]\.u_partition_reset\.|^u_config_crossing\.|^u_request_crossing\.|^u_error_counters\.}
 }
 set grouped {}
