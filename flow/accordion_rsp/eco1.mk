@@ -108,8 +108,9 @@ floorplan-check-$(ECO1): $(ECO1_BUILD)/final.def FORCE
 
 .PHONY: early-$(ECO1) floorplan-check-$(ECO1)
 
+# Release 1.2's sources contain change order 1's, so continuous integration runs the function
+# checks of the release 1.2 top in place of these; make function-accordion_rsp_eco1 still runs them.
 CI_STEPS += route-check-$(ECO1) equiv-final-$(ECO1) early-$(ECO1) floorplan-check-$(ECO1)
-CI_FUNCTION_STEPS += function-$(ECO1)
 
 # Checks of the assembled block with the ECO top, and its netlist's simulations on the patched RTL
 ECO1_CHECK_SETTINGS = CHECKS_DIR=$(ECO1_BUILD)/checks FLAT_TOP_NETLIST=$(ECO1_BUILD)/final.v \
