@@ -92,7 +92,6 @@ floorplan-check-$(ECO2): $(ECO2_BUILD)/final.def FORCE
 .PHONY: early-$(ECO2) floorplan-check-$(ECO2)
 
 CI_STEPS += route-check-$(ECO2) equiv-final-$(ECO2) early-$(ECO2) floorplan-check-$(ECO2)
-CI_FUNCTION_STEPS += function-$(ECO2)
 
 # Checks of the assembled block with the ECO top, and its netlist's simulations on the patched RTL
 ECO2_CHECK_SETTINGS = CHECKS_DIR=$(ECO2_BUILD)/checks FLAT_TOP_NETLIST=$(ECO2_BUILD)/final.v \
@@ -114,12 +113,19 @@ reset-split-$(ECO2): $(ECO2_SRC)/applied.txt
 reset-split-control-$(ECO2): $(ECO2_SRC)/applied.txt $(ECO1_SRC)/applied.txt
 	@$(MAKE) --no-print-directory reset-split-control SIM_DIR=$(ECO2_BUILD)/sim-control RTL_FILES="$(ECO1_RTL)" SIM_TB_DIR=$(ECO2_SRC)/tb
 
-CI_FUNCTION_STEPS += reset-split-$(ECO2) reset-split-control-$(ECO2)
+# Continuous integration runs these one after the other in one step, since they share the patched
+# sources, and a copy made by two make runs at once breaks
+ci-function-$(ECO2): $(ECO2_SRC)/applied.txt $(ECO1_SRC)/applied.txt
+	@$(MAKE) --no-print-directory function-$(ECO2)
+	@$(MAKE) --no-print-directory reset-split-$(ECO2)
+	@$(MAKE) --no-print-directory reset-split-control-$(ECO2)
+
+CI_FUNCTION_STEPS += ci-function-$(ECO2)
 
 clock-report-$(ECO2): $(ECO2_BUILD)/final.odb
 	@$(MAKE) --no-print-directory clock-report $(ECO2_CHECK_SETTINGS)
 
-.PHONY: target-checks-$(ECO2) sim-checks-$(ECO2) clock-report-$(ECO2) reset-split-$(ECO2) reset-split-control-$(ECO2)
+.PHONY: target-checks-$(ECO2) sim-checks-$(ECO2) clock-report-$(ECO2) reset-split-$(ECO2) reset-split-control-$(ECO2) ci-function-$(ECO2)
 
 # Views of the ECO top for the hand-off, each corner in a session of its own
 $(ECO2_BUILD)/views/views.md5: $(ECO2_BUILD)/final.odb $(call views_sdc,$(TOP)) FORCE
