@@ -452,13 +452,30 @@ integration the block stands where it stood:
   lie within -3.4 to +10.8 ps of their budget, as at release 1.0.
 * The constraints of both modes are unchanged.
 
+Release 1.2
+===========
+
+Release 1.2 changes no port, register or pin. ``clk``'s reset state reaches
+the APB logic through a two-flop synchroniser, so STATUS bit 0 and the reload
+after ``rst_n`` come two ``apb_clk`` edges later than in release 1.1 (see the
+interface specification, Register map and Timing on clk). Software that waits
+for STATUS to read 2 after a reset of ``clk``'s logic needs no change.
+
+The change was made as an ECO on the routed top of release 1.1. The outline,
+the pins and the partitions stand as before. The top gained four cells (two
+flops and two inverters) beside the APB block, and its GDS, netlists, wires,
+abstract and Liberty are written from the new database. Flat setup is
++5.3 ps, hold +22.8 ps at SS and +8.3 ps at FF, insertion 547.4 ps and skew
+69.2 ps, and the partitions' pins lie within -3.4 to +10.8 ps of their
+budget.
+
 Hand-off views
 ==============
 
 ``make handoff`` builds both levels from a clean checkout through the whole
-flow, and the ECO top of release 1.1, and writes the hand-off to
-``build/handoff/<level>/``. The top's files are those of release 1.1 (see
-Release 1.1 below), and the partition's those of release 1.0. Each file is
+flow, and the ECO tops of releases 1.1 and 1.2, and writes the hand-off to
+``build/handoff/<level>/``. The top's files are those of release 1.2 (see
+Release 1.2 above), and the partition's those of release 1.0. Each file is
 rebuilt when the content of its inputs changes, and ``make handoff-<level>``
 builds one level. The read-back alone is ``make handoff-readback``. The files
 below are those that ``make handoff`` wrote from the databases of L33.

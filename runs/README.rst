@@ -135,6 +135,9 @@ marked (s). A dash means that the run did not reach or did not record the figure
    E1, ECO top, 2026-12-22 22:47, "ECO on L33, final", +5.3, 0, +8.3, -, 0, "8,093.0", "21,880 (s)"
    E1 sign-off, ECO top, 2026-12-22 23:27, "sign-off with --record, all but DRC: 29 pass, gatesim fails", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, "8,093.0", "21,880 (s)"
    E1 DRC, ECO top, 2026-12-22 22:45, "sign-off DRC: pass", -, -, -, -, -, -, -
+   E2, ECO top 1.2, 2026-12-23 21:25, "ECO on E1, final", +5.3, 0, +8.3, -, 0, "8,093.6", "21,969 (s)"
+   E2 sign-off, ECO top 1.2, 2026-12-23 21:26, "whole sign-off with --record in the working build: 29 pass, levels fails (no partition run there)", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, "8,093.6", "21,969 (s)"
+   E2 release, ECO top 1.2, 2026-12-23 23:56, "make signoff from a clean checkout of 0f25ae7: SIGNOFF PASS", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, "8,093.6", "21,969 (s)"
 
 Rows S1 to S4 are the partition at 56 slots, described in ``vault_partition-slots-56.rst``,
 rows L1 to L10 the top with its landing stages, described in ``accordion_rsp-landing-stages.rst``,
@@ -143,7 +146,8 @@ rows L18 to L24 the relays on the top's long drops and the reset removal, descri
 ``accordion_rsp-relays-and-removal.rst``, and rows L25 to L33 the closing of L20's open items,
 described in ``accordion_rsp-closure.rst``. L20 is the layout of commit ``fe752bb``, L33 that of
 commit ``22affc5``. E1 is the ECO of change order 1 on L33's final database, described in
-``accordion_rsp-eco1.rst``; its DRC row ran on the same layout before the bench patch changed. L33's first sign-off row ran on the same layout built in a worktree.
+``accordion_rsp-eco1.rst``; its DRC row ran on the same layout before the bench patch changed. E2
+is the ECO of release 1.2 on E1's final database, described in ``accordion_rsp-eco2.rst``. L33's first sign-off row ran on the same layout built in a worktree.
 L2 to L10 ran on the 48-slot partition. The partition rows C0 and P0 ran the first flow scripts on
 the partition's RTL of 07:51. The
 sign-off rows ran the project's sign-off command on the final database of the run named. The top was
@@ -218,5 +222,5 @@ Not run
 -------
 
 ``make signoff`` was run from a clean checkout with an empty build folder on commit ``88c7185``
-and gave ``SIGNOFF PASS`` at both levels (``release-1.0.rst``). The flat timing was not run for
-hold at the slow corner or setup at the fast corner.
+and gave ``SIGNOFF PASS`` at both levels (``release-1.0.rst``). The flat timing checks setup and
+hold in every session since release 1.2, and was run so only on release 1.2's block.
