@@ -269,3 +269,4 @@ include tools/sim.mk
 include checks/checks.mk
 include flow/$(TOP)/eco1.mk
 include flow/$(TOP)/eco2.mk
+include flow/$(TOP)/eco3.mk

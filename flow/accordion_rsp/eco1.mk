@@ -56,11 +56,11 @@ cones-$(ECO1): $(ECO1_BUILD)/cones.tcl
 
 # Edit the released top's final database: the ECO's final database, DEF, netlist and wires
 $(ECO1_BUILD)/final.md5: $(ECO1_BUILD)/cones.tcl $(TOP_BUILD)/final.odb FORCE
-	$(call stamp,$(ECO1_BUILD)/cones.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/$(TOP)/eco1.tcl $(TOP_STAGE_INPUTS),$(DONT_USE))
+	$(call stamp,$(ECO1_BUILD)/cones.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/$(TOP)/eco_cones.tcl $(TOP_STAGE_INPUTS),$(DONT_USE))
 
 $(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/final.md5
 	$(call run_logged,$(ECO1),eco,$(call level_env,$(TOP)) BUILD_DIR=$(ECO1_BUILD) ECO_START=$(TOP_BUILD)/final.odb \
-		ECO_START_SPEF=$(TOP_BUILD)/final.spef ECO_PLAN=$(ECO1_BUILD)/cones.tcl $(PNR_RUN) flow/$(TOP)/eco1.tcl)
+		ECO_START_SPEF=$(TOP_BUILD)/final.spef ECO_PLAN=$(ECO1_BUILD)/cones.tcl ECO_FILL_PREFIX=ECO1_FILL_ $(PNR_RUN) flow/$(TOP)/eco_cones.tcl)
 	@test -s $@
 	@cat $(ECO1_BUILD)/reports/final_timing.txt
 

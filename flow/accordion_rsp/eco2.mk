@@ -120,7 +120,8 @@ ci-function-$(ECO2): $(ECO2_SRC)/applied.txt $(ECO1_SRC)/applied.txt
 	@$(MAKE) --no-print-directory reset-split-$(ECO2)
 	@$(MAKE) --no-print-directory reset-split-control-$(ECO2)
 
-CI_FUNCTION_STEPS += ci-function-$(ECO2)
+# Release 1.3's sources contain release 1.2's, so continuous integration runs the function checks
+# of the release 1.3 top in place of these; make ci-function-accordion_rsp_eco2 still runs them.
 
 clock-report-$(ECO2): $(ECO2_BUILD)/final.odb
 	@$(MAKE) --no-print-directory clock-report $(ECO2_CHECK_SETTINGS)

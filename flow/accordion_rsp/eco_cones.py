@@ -11,6 +11,9 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 TRANSPARENT = re.compile(r"^BUF")
+LAYOUT_TRANSPARENT = re.compile(r"^(BUF|HB)")
+SCAN_PINS = ("SI", "SE", "scan_in")
+LOCKUP = re.compile(r"^DLL")
 SCAN_TWIN = re.compile(r"^DFF([HL])QNx([0-9]+)_(ASAP7_75t_[A-Z]+)$")
 ECO_PREFIX = "eco1_"
 
@@ -50,7 +53,7 @@ def read_directions(lef_files):
 class Netlist:
     """A flat gate-level netlist, one bit per net name."""
 
-    def __init__(self, path, directions):
+    def __init__(self, path, directions, scan_free=False):
         self.path = path
         self.directions = directions
         self.ports = {}
@@ -58,7 +61,20 @@ class Netlist:
         self.instances = {}
         self.aliases = {}
         self.parse(open(path).read())
+        if scan_free:
+            self.remove_scan()
         self.connect()
+
+    # Leave out the scan connections, the lockup latches and the scan outputs, which a routed
+    # netlist has and a synthesized one does not
+    def remove_scan(self):
+        for name in [name for name, (master, _) in self.instances.items() if LOCKUP.match(master)]:
+            del self.instances[name]
+        for master, pins in self.instances.values():
+            for pin in [pin for pin in pins if pin in SCAN_PINS]:
+                del pins[pin]
+        for name in [name for name in self.ports if name.startswith("scan_out")]:
+            del self.ports[name]
 
     # Parse the module
     def parse(self, text):
@@ -335,8 +351,9 @@ class Vectors:
 class Structure:
     """Structural signature of every net: the cells up to registers, blocks and ports."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, transparent=TRANSPARENT):
         self.netlist = netlist
+        self.transparent = transparent
         self.memo = {}
 
     def of(self, bit):
@@ -358,7 +375,7 @@ class Structure:
                 stack.extend(waiting)
                 continue
             family = cell_family(self.netlist.master(name))
-            if TRANSPARENT.match(family) and len(inputs) == 1:
+            if self.transparent.match(family) and len(inputs) == 1:
                 self.memo[top] = self.memo[next(iter(inputs.values()))]
             else:
                 parts = [family, pin] + [f"{p}={self.memo[inputs[p]]}" for p in sorted(inputs)]
@@ -549,6 +566,7 @@ def build_cones(patched, layout, values, by_value, refused, changed, new_sinks, 
 
 
 def main():
+    global ECO_PREFIX
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--released-synth", required=True)
     parser.add_argument("--patched-synth", required=True)
@@ -562,12 +580,20 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--frozen", required=True)
     parser.add_argument("--frozen-start", required=True)
+    parser.add_argument("--frozen-reason", default="change order 1 is an ECO on the routed top of release 1.0. The "
+                        "cells excepted are those that the changed registers' released input cones leave without a load, "
+                        "and the ECO removes them")
+    parser.add_argument("--prefix", default=ECO_PREFIX, help="name prefix of the new cells and nets")
+    parser.add_argument("--released-is-layout", action="store_true",
+                        help="compare the patched synthesis with the routed netlist itself, scan connections left out")
     arguments = parser.parse_args()
+    ECO_PREFIX = arguments.prefix
 
     # Read the three netlists
     directions = read_directions(arguments.lef)
-    released = Netlist(arguments.released_synth, directions)
-    patched = Netlist(arguments.patched_synth, directions)
+    scan_free = arguments.released_is_layout
+    released = Netlist(arguments.released_synth, directions, scan_free)
+    patched = Netlist(arguments.patched_synth, directions, scan_free)
     layout = Netlist(arguments.released_netlist, directions)
     print(f"cones: {len(released.instances)} cells released, {len(patched.instances)} patched, "
           f"{len(layout.instances)} in the routed top")
@@ -587,8 +613,9 @@ def main():
     removed_registers = [name for name in released.instances if not released.is_gate(name) and name not in patched.instances]
     if removed_registers:
         raise NetlistError(f"registers removed by the patch: {removed_registers[:10]}")
-    old_structure = Structure(released)
-    new_structure = Structure(patched)
+    transparent = LAYOUT_TRANSPARENT if scan_free else TRANSPARENT
+    old_structure = Structure(released, transparent)
+    new_structure = Structure(patched, transparent)
     prover = Prover(functions, arguments.timeout_ms)
     changed = []
     added = []
@@ -709,8 +736,7 @@ def main():
         for name in sorted(removed):
             frozen.write(f'  "{name}",\n')
         frozen.write("]\n")
-        frozen.write('reason = "change order 1 is an ECO on the routed top of release 1.0. The cells excepted are those '
-                     'that the changed registers\' released input cones leave without a load, and the ECO removes them"\n')
+        frozen.write(f'reason = "{arguments.frozen_reason}"\n')
 
     # Report the change
     gates = [name for name in cells if name not in new_registers]

@@ -63,8 +63,8 @@ $(TOP_BUILD)/route_check.txt: $(TOP_BUILD)/final.odb checks/route_check.py signo
 
 # Picture of the routed top: the partitions, the top's cells coloured by unit and the M7 wires,
 # small for the README and full size beside it. PICTURE_ROUTE_DEF and PICTURE_ROUTE may name
-# another routed top and its picture. The README shows release 1.2, the second ECO top.
-PICTURE_ROUTE_DEF ?= $(BUILD)/$(TOP)_eco2/final.def
+# another routed top and its picture. The README shows release 1.3, the third ECO top.
+PICTURE_ROUTE_DEF ?= $(BUILD)/$(TOP)_eco3/final.def
 PICTURE_ROUTE ?= doc/images/$(TOP)_route.png
 PICTURE_ROUTE_LEVEL = $(notdir $(patsubst %/,%,$(dir $(PICTURE_ROUTE_DEF))))
 
@@ -95,12 +95,12 @@ CI_STEPS += route-check-$(TOP) gds-$(TOP) pin-order-$(TOP)
 # for both corners.
 HANDOFF := $(BUILD)/handoff
 
-# The top's hand-off is that of release 1.2, the second ECO top. The partition's stays that of
-# release 1.0. HANDOFF_TOP_BUILD=$(BUILD)/$(TOP)_eco1 with HANDOFF_CHECK_SETTINGS='$(ECO1_CHECK_SETTINGS)'
-# hands off release 1.1, and HANDOFF_TOP_BUILD=$(BUILD)/$(TOP) with empty HANDOFF_CHECK_SETTINGS
-# release 1.0.
-HANDOFF_TOP_BUILD ?= $(BUILD)/$(TOP)_eco2
-HANDOFF_CHECK_SETTINGS ?= $(ECO2_CHECK_SETTINGS)
+# The top's hand-off is that of release 1.3, the third ECO top. The partition's stays that of
+# release 1.0. HANDOFF_TOP_BUILD=$(BUILD)/$(TOP)_eco2 with HANDOFF_CHECK_SETTINGS='$(ECO2_CHECK_SETTINGS)'
+# hands off release 1.2, the same with eco1 and ECO1 release 1.1, and HANDOFF_TOP_BUILD=$(BUILD)/$(TOP)
+# with empty HANDOFF_CHECK_SETTINGS release 1.0.
+HANDOFF_TOP_BUILD ?= $(BUILD)/$(TOP)_eco3
+HANDOFF_CHECK_SETTINGS ?= $(ECO3_CHECK_SETTINGS)
 HANDOFF_CLOCK_REPORT = $(if $(HANDOFF_CHECK_SETTINGS),$(HANDOFF_TOP_BUILD)/checks/clock_report.txt,$(CLOCK_REPORT))
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast

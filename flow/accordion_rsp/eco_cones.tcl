@@ -1,4 +1,4 @@
-# Change order 1 on the released top
+# Functional ECO on a routed top, from the plan of the cone script
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set run_corners {slow fast}
@@ -364,7 +364,7 @@ foreach vt {L R SL} {
     lappend fill_masters ${fill}_ASAP7_75t_$vt
   }
 }
-filler_placement -prefix ECO1_FILL_ $fill_masters
+filler_placement -prefix $::env(ECO_FILL_PREFIX) $fill_masters
 global_connect
 check_placement
 
