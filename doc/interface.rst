@@ -181,9 +181,9 @@ the beat fields while ``ready`` is low. The vault can keep ``valid`` high, or
 change the beat it offers, and nothing transfers.
 
 The port takes up to one beat a cycle. ``ready`` falls while the drain reads
-the banks that an incoming beat needs, so one vault alone is taken at 0.67
-to 0.74 beats a cycle. It stays low while every slot is in use and the next
-beat starts a response. Every beat that transfers is kept, and beats of one port are
+the banks that an incoming beat needs, so one vault alone that keeps its beat
+offered is taken at 0.67 to 0.78 beats a cycle. It stays low while every slot
+is in use and the next beat starts a response. Every beat that transfers is kept, and beats of one port are
 processed in the order they transfer.
 
 Responses
