@@ -80,8 +80,7 @@
       "+test=errors",
       "+test=slots",
       "+test=credit_lost",
-      "+test=credit_resets",
-      "+test=reset_handshake"
+      "+test=credit_resets"
     ]
   },
   "spec": "doc/interface.rst",

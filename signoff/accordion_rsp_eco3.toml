@@ -37,6 +37,14 @@ to = ["vault*.u_port.beat_valid"]
 modes = ["func"]
 reason = "rst_n gates the beat valid as it gates ready at the pin, so that the port takes exactly the beats that the vault saw accepted. The flop can go metastable only at the edge where rst_n falls, and the pipelined reset clears the port and its partition two edges later, so nothing it feeds outlives the reset"
 
+# The APB reset's synchronised copy also releases the reply to clk's reset notice
+[[crossing]]
+scheme = "other"
+from = ["apb_rst_n"]
+to = ["u_apb_registers.reset_reply"]
+modes = ["func"]
+reason = "the reply flop takes the APB reset's synchroniser output ORed with the APB logic's own reset, which follows that output two apb_clk edges later. The output asserts without a clock only while the logic's reset is still high, so the OR holds the flop's input, and it releases on apb_clk, so the flop sees a synchronous input. Only a new assertion within the two edges of a release reaches the input without a clock, while the APB logic is held in reset and reads nothing of the reply, and the reply reaches clk through the two-flop synchroniser u_request_crossing.u_reply_sync"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"
