@@ -134,14 +134,15 @@ reset-split-control:
 		echo "[sim] reset_split_control passed: the testbench fails on this RTL (exit $$status)"; \
 	else echo "[sim] reset_split_control failed: exit $$status, the testbench did not fail, log $(SIM_DIR)/logs/reset_split_control.log"; exit 1; fi
 
-# The testbench's reset_handshake run (release 1.3) on earlier RTL, where it must fail
+# The testbench's reset_handshake run (release 1.3) on earlier RTL, where it must fail. The testbench
+# ends a failing run normally, so exit 0 or 1 with its fail line passes, and a crash or time-out fails.
 reset-handshake-control:
 	@mkdir -p $(SIM_DIR)/logs
 	@echo "[sim] reset_handshake_control started"
 	@timeout $(SIM_TIMEOUT_S) $(SIM_RUN) $(SIM_TB_DIR)/accordion_model.sv $(RTL_FILES) $(SIM_RTL_MODELS) \
 		$(SIM_TB_DIR)/accordion_tb.sv --top accordion_tb +test=reset_handshake > $(SIM_DIR)/logs/reset_handshake_control.log 2>&1; \
-	status=$$?; grep -E "^(BENCH|case)" $(SIM_DIR)/logs/reset_handshake_control.log; \
-	if [ $$status -eq 1 ] && [ "$$(grep '^BENCH' $(SIM_DIR)/logs/reset_handshake_control.log | tail -1)" = "BENCH FAIL" ]; then \
+	status=$$?; grep -E "^(BENCH|.*rounds failed)" $(SIM_DIR)/logs/reset_handshake_control.log; \
+	if [ $$status -le 1 ] && [ "$$(grep '^BENCH' $(SIM_DIR)/logs/reset_handshake_control.log | tail -1)" = "BENCH FAIL" ]; then \
 		echo "[sim] reset_handshake_control passed: the testbench fails on this RTL (exit $$status)"; \
 	else echo "[sim] reset_handshake_control failed: exit $$status, the testbench did not fail, log $(SIM_DIR)/logs/reset_handshake_control.log"; exit 1; fi
 
