@@ -521,3 +521,72 @@ slower data path or a metastable flop does.
      - Every flat session checks setup and hold at its own corner.
      - Flat timing script
      - Pass. Flat hold +22.8 ps at SS and +8.3 ps at FF on release 1.2
+
+Release 1.3
+===========
+
+Release 1.3 makes the register handshakes between the APB logic and ``clk``'s
+logic give the documented outcome wherever ``clk``'s logic is reset relative to
+the APB logic's late view of that reset. Each of E1 to E3 failed at zero delay
+on the RTL of release 1.2 in a sweep of the fall of ``rst_n``. The sweeps are
+the testbench's ``reset_handshake`` run, which ``reset_main`` also runs, and
+``make reset-handshake-control-accordion_rsp_eco3`` checks that it fails on
+release 1.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - A CREDITS read that ``clk`` has acknowledged meets a reset of
+       ``clk``'s logic. The request crossing clears the result and the
+       acknowledge while the acknowledge is still crossing, and the APB logic
+       takes the acknowledge before the reset state, so the read ends without
+       ``apb_slverr`` and returns 0.
+     - High
+     - Both acknowledges and the access result stay until the request falls,
+       through a reset too. A waiting access drops its request when it sees
+       the reset and waits one more edge for an acknowledge that may trail it.
+     - ``+test=reset_handshake``, case 1
+     - Pass on release 1.3, 0 of 32 rounds. 30 of 32 fail on release 1.2
+   * - E2
+     - A TOKENS write starts just before a short reset of ``clk``'s logic.
+       The APB logic raises the request after the reset is over but before it
+       sees the reset, and the receiver arms as soon as it sees the request
+       low, so ``clk`` adds the tokens to the emptied pool and the write then
+       ends with ``apb_slverr``.
+     - High
+     - ``clk``'s logic keeps a reset notice that every reset sets unequal to
+       the APB logic's reply, and the receivers serve only a request that
+       rose while the two were equal. The APB logic answers at once and
+       raises no request at that edge.
+     - ``+test=reset_handshake``, case 2, and ``+test=credit_resets``
+     - Pass on release 1.3, 0 of 32 rounds. 20 of 32 fail on release 1.2
+   * - E3
+     - The reload of one reset is raised after a second short reset, which
+       the APB logic has not yet seen. ``clk`` takes it as the second reset's
+       reload, loads the old CREDIT_INIT and enables the link before the
+       reload window, and a CREDIT_INIT written during the second reset never
+       reaches the counter.
+     - High
+     - As for E2, for the configuration receiver.
+     - ``+test=reset_handshake``, case 3
+     - Pass on release 1.3, 0 of 24 rounds. All 24 fail on release 1.2
+   * - E4
+     - The testbench's token model let a TOKENS write that spans a reset of
+       ``clk``'s logic land after the reset, which is the fault of E2. It
+       therefore expected the tokens of such a write that ends without error,
+       and ``+test=credit_resets`` failed release 1.3, where a write that
+       ``clk`` acknowledged just before the reset ends without error and
+       leaves the pool empty.
+     - Medium
+     - The model adds nothing after a reset for a write in flight, as the
+       interface specification's table of concurrent requests gives.
+     - ``+test=credit_resets``
+     - Pass on release 1.3

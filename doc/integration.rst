@@ -469,13 +469,34 @@ abstract and Liberty are written from the new database. Flat setup is
 69.2 ps, and the partitions' pins lie within -3.4 to +10.8 ps of their
 budget.
 
+Release 1.3
+===========
+
+Release 1.3 changes no port, register or pin, and no timing figure of the
+interface specification. It makes the register handshakes hold when the APB
+logic sees a reset of ``clk``'s logic late. An access that ``clk`` has carried
+out ends with its value or its effect, one that it has not ends with
+``apb_slverr`` and has no effect, and ``clk``'s logic takes no request after a
+reset that the APB logic raised before it saw the reset. A waiting access can
+therefore end one ``apb_clk`` edge later than in release 1.2 (within seven
+edges after ``rst_n`` falls), and one that ``clk`` acknowledged just before its
+reset now ends without error (see the interface specification, Access rules).
+
+The change was made as an ECO on the routed top of release 1.2. The outline,
+the pins and the partitions stand as before. The top gained 191 cells and
+lost 165, all in the APB block and the two crossings, and its GDS, netlists,
+wires, abstract and Liberty are written from the new database. Flat setup is
++5.3 ps, hold +22.8 ps at SS and +8.3 ps at FF, insertion 547.4 ps and skew
+69.2 ps, and the partitions' pins lie within -3.4 to +10.8 ps of their
+budget.
+
 Hand-off views
 ==============
 
 ``make handoff`` builds both levels from a clean checkout through the whole
-flow, and the ECO tops of releases 1.1 and 1.2, and writes the hand-off to
-``build/handoff/<level>/``. The top's files are those of release 1.2 (see
-Release 1.2 above), and the partition's those of release 1.0. Each file is
+flow, and the ECO tops of releases 1.1, 1.2 and 1.3, and writes the hand-off
+to ``build/handoff/<level>/``. The top's files are those of release 1.3 (see
+Release 1.3 above), and the partition's those of release 1.0. Each file is
 rebuilt when the content of its inputs changes, and ``make handoff-<level>``
 builds one level. The read-back alone is ``make handoff-readback``. The files
 below are those that ``make handoff`` wrote from the databases of L33.

@@ -640,9 +640,14 @@ handshake of the same kind, and end when ``clk`` has acknowledged them
 (CREDIT_LOST from release 1.1). A read returns the value sampled on ``clk``
 when the request arrives there. An access whose third ``apb_clk`` edge finds
 STATUS bit 0 set ends with ``apb_slverr`` at its fourth ``apb_clk`` edge and
-has no effect. One that is waiting when ``rst_n`` falls ends with
-``apb_slverr`` within six ``apb_clk`` edges after the fall, while ``clk``
-runs. A TOKENS write that ends with ``apb_slverr`` adds nothing.
+has no effect. One that is waiting when ``rst_n`` falls ends within seven
+``apb_clk`` edges after the fall, while ``clk`` runs. If ``clk`` acknowledged
+it before its logic was reset, it ends without error. A read then returns the
+value sampled on ``clk``, and a write or a clear acted before the reset, which
+then emptied the pool or the register. Otherwise it ends with ``apb_slverr``
+and has no effect, because after a reset of its logic ``clk`` takes no request
+until the APB logic has seen that reset. A TOKENS write that ends with
+``apb_slverr`` adds nothing.
 
 STATUS and the reads of the configuration registers are answered on
 ``apb_clk`` without a handshake.

@@ -323,8 +323,18 @@ domain's reset is asserted. Each of these paths has a bounded delay.
 clears without a clock, so that a reset shorter than an ``apb_clk`` cycle is
 still seen, and then passes a ``sync_cell`` before the APB logic uses it. While
 it is set, an access that needs ``clk`` ends with an error, so no APB access can
-hang across a reset of ``clk``'s logic while ``clk`` runs. What a reset of each domain does is specified in the
-interface specification, section Resets.
+hang across a reset of ``clk``'s logic while ``clk`` runs.
+
+Because the APB logic sees that state three ``apb_clk`` edges late, a short
+reset can be over before the APB logic stops raising requests. The request
+crossing therefore keeps a reset notice on ``clk`` that every reset sets unequal
+to the APB logic's reply, and both receivers serve only a request that rose
+while notice and reply were equal. The APB logic answers at once, at an edge at
+which it raises no request, so a request that it raised before it saw the reset
+is never taken after it. Both acknowledges and the access result stay until the
+request falls, through a reset too, and a waiting access waits one edge after
+it sees the reset for an acknowledge that may trail it. What a reset of each
+domain does is specified in the interface specification, section Resets.
 
 Synchronisers
 -------------
@@ -354,9 +364,12 @@ directions.
      - ``apb_clk`` to ``clk``
      - ``sync_cell`` each
    * - Configuration acknowledge, access acknowledge, reload request,
-       configuration loaded
+       configuration loaded, reset notice
      - ``clk`` to ``apb_clk``
      - ``sync_cell`` each
+   * - Reply to the reset notice
+     - ``apb_clk`` to ``clk``
+     - ``sync_cell``
 
 Scan and clock gating
 ---------------------
