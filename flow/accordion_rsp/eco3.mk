@@ -133,9 +133,10 @@ reset-handshake-control-$(ECO3): $(ECO3_SRC)/applied.txt $(ECO2_SRC)/applied.txt
 
 # Continuous integration runs these one after the other in one step, since they share the patched
 # sources, and a copy made by two make runs at once breaks
-ci-function-$(ECO3): $(ECO3_SRC)/applied.txt $(ECO2_SRC)/applied.txt
+ci-function-$(ECO3): $(ECO3_SRC)/applied.txt $(ECO2_SRC)/applied.txt $(ECO1_SRC)/applied.txt
 	@$(MAKE) --no-print-directory function-$(ECO3)
 	@$(MAKE) --no-print-directory reset-split-$(ECO3)
+	@$(MAKE) --no-print-directory reset-split-control-$(ECO2)
 	@$(MAKE) --no-print-directory reset-handshake-control-$(ECO3)
 
 CI_FUNCTION_STEPS += ci-function-$(ECO3)
