@@ -138,6 +138,9 @@ marked (s). A dash means that the run did not reach or did not record the figure
    E2, ECO top 1.2, 2026-12-23 21:25, "ECO on E1, final", +5.3, 0, +8.3, -, 0, "8,093.6", "21,969 (s)"
    E2 sign-off, ECO top 1.2, 2026-12-23 21:26, "whole sign-off with --record in the working build: 29 pass, levels fails (no partition run there)", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, "8,093.6", "21,969 (s)"
    E2 release, ECO top 1.2, 2026-12-23 23:56, "make signoff from a clean checkout of 0f25ae7: SIGNOFF PASS", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, "8,093.6", "21,969 (s)"
+   E3, ECO top 1.3, 2026-12-24 01:34, "ECO on E2, final", +5.3, 0, +8.3, -, 0, "8,098.2", "21,989 (s)"
+   E3 sign-off, ECO top 1.3, 2026-12-24 02:54, "whole sign-off in the working build: 29 pass; drc and lvs had no GDS (not built there), record had no row", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, "8,098.2", "21,989 (s)"
+   E3 release, ECO top 1.3, 2026-12-24 04:19, "make signoff from a clean checkout of 061c285: SIGNOFF PASS", +14.7 (sign-off), 0 (sign-off), +8.2 (sign-off), -, 0, "8,098.2", "21,989 (s)"
 
 Rows S1 to S4 are the partition at 56 slots, described in ``vault_partition-slots-56.rst``,
 rows L1 to L10 the top with its landing stages, described in ``accordion_rsp-landing-stages.rst``,
@@ -147,7 +150,8 @@ rows L18 to L24 the relays on the top's long drops and the reset removal, descri
 described in ``accordion_rsp-closure.rst``. L20 is the layout of commit ``fe752bb``, L33 that of
 commit ``22affc5``. E1 is the ECO of change order 1 on L33's final database, described in
 ``accordion_rsp-eco1.rst``; its DRC row ran on the same layout before the bench patch changed. E2
-is the ECO of release 1.2 on E1's final database, described in ``accordion_rsp-eco2.rst``. L33's first sign-off row ran on the same layout built in a worktree.
+is the ECO of release 1.2 on E1's final database, described in ``accordion_rsp-eco2.rst``, and E3
+the ECO of release 1.3 on E2's, described in ``accordion_rsp-eco3.rst``. L33's first sign-off row ran on the same layout built in a worktree.
 L2 to L10 ran on the 48-slot partition. The partition rows C0 and P0 ran the first flow scripts on
 the partition's RTL of 07:51. The
 sign-off rows ran the project's sign-off command on the final database of the run named. The top was

@@ -1,5 +1,5 @@
 Release 1.0: ``make signoff`` from a clean checkout
-==================================================
+===================================================
 
 ``make signoff`` was run on 2026-12-22 from 14:23 to 15:30 (66 minutes) in a fresh clone of
 commit ``88c7185``, whose design inputs are those of commit ``22affc5`` (layout L33), with an

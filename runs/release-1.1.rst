@@ -1,5 +1,5 @@
 Release 1.1: ``make signoff`` from a clean checkout
-==================================================
+===================================================
 
 ``make signoff`` was run on 2026-12-23 from 00:14 to 02:35 (141 minutes) in a fresh clone of
 commit ``a3c58e1``, with an empty build folder and the environment that continuous integration

@@ -1,5 +1,5 @@
 Release 1.2: ``make signoff`` from a clean checkout
-==================================================
+===================================================
 
 ``make signoff SIGNOFF_CONFIGS="vault_partition accordion_rsp_eco2" SIGNOFF_RECORD=--record`` was
 run on 2026-12-23 from 22:29 to 23:56 (86 minutes) in a fresh clone of commit ``0f25ae7``, with

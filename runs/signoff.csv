@@ -47,6 +47,22 @@ accordion_rsp_eco2,setup_slack_ns,0.014651
 accordion_rsp_eco2,synth_cells,21969
 accordion_rsp_eco2,timed_endpoints,37118
 accordion_rsp_eco2,wire_length_um,1.98708e+06
+accordion_rsp_eco3,bench_cycles,9067
+accordion_rsp_eco3,bench_header_latency_cycles,13
+accordion_rsp_eco3,bench_link_gbps,722.1
+accordion_rsp_eco3,cell_area_um2,8098.23
+accordion_rsp_eco3,core_area_um2,345427
+accordion_rsp_eco3,die_area_um2,348023
+accordion_rsp_eco3,excepted_endpoints,559
+accordion_rsp_eco3,exceptions,21
+accordion_rsp_eco3,hold_slack_ns,0.008185
+accordion_rsp_eco3,max_delays_ns,17.127
+accordion_rsp_eco3,period_ns,0.709
+accordion_rsp_eco3,power_mw,354.885
+accordion_rsp_eco3,setup_slack_ns,0.014651
+accordion_rsp_eco3,synth_cells,21981
+accordion_rsp_eco3,timed_endpoints,37138
+accordion_rsp_eco3,wire_length_um,1.98727e+06
 vault_partition,bench_cycles,8869
 vault_partition,bench_header_latency_cycles,13
 vault_partition,bench_link_gbps,722.1
